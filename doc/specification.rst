@@ -507,11 +507,29 @@ enable inside a correlator lane drives more than 48 flip-flops. A block RAM
 read port without its output register (4.26 ns from clock to data in the
 nextpnr timing model) feeds a fabric register with no logic in front of it.
 
-Each unit registers its own copy of its domain reset, and only control state
-and strobes are reset. Datapath registers have no reset. Streams between units
-that are placed apart pass a register slice that registers ready on both
-sides, as the pixel words into the correlator and the correlator's results
-into the fit do.
+Each unit registers its own copy of its domain reset (``reset_copy``), and
+only control state and strobes are reset. In the processing domain every copy
+is one register behind ``rst_proc``, in the core and at the top alike, so all
+units leave reset in the same cycle. Datapath registers have no reset.
+
+Signals between units start at a register of the sending unit. Streams
+between units that are placed apart pass a register slice or buffer whose
+flags are registers on both sides: the pixel words into the correlator, the
+correlator's results into the fit (a four-word buffer whose ready and valid
+are set from the count that the cycle's transfers leave) and the
+reconstructor's values into the integrators. The register file registers
+every status input from the other units before it reads or judges it, so a
+register read or a write decision sees another unit's status two cycles after
+that unit set it. The settle counters of reference and set swaps cover the
+extra cycle. The integrators compare a frame's number with frame control's
+verdict one pipeline stage before the commit, and frame control keeps the
+commit window as a register.
+
+``tools/logic_depth.py --between-units 2`` reports, on the synthesized
+whole image, the deepest path between each pair of unit instances, with the
+unit of each register taken from the RTL file of its always block. Its
+figures are recorded in the timing records; the paths of the processing domain
+that it lists above three levels are open work.
 
 Unit interfaces
 ===============

@@ -9,7 +9,7 @@ FLOORPLAN ?= flow/floorplan.py
 PLACE_ROUTE := --placer static --router router1 $(if $(FLOORPLAN),--pre-place $(FLOORPLAN))
 SYNTH_EXTRA ?=
 
-.PHONY: synth pack pnr pnr-seeds bitstream ooc placement-plot
+.PHONY: synth pack pnr pnr-seeds bitstream ooc placement-plot crossings
 
 # synthesis
 $(TOP_BUILD)/sources.f: flow/rtl.f $(RTL_SOURCES) $(SYNTH_EXTRA)
@@ -22,6 +22,12 @@ $(TOP_BUILD)/wfs_top.json: $(TOP_BUILD)/sources.f flow/synth.ys
 	grep -A60 '=== design hierarchy ===' $(TOP_BUILD)/utilization.txt | grep -E '^ +[0-9]+ +[A-Z]' || true
 
 synth: $(TOP_BUILD)/wfs_top.json
+
+# deepest path between each pair of unit instances of the synthesized image;
+# fails while a path between units has more than CROSSING_BOUND levels
+CROSSING_BOUND ?= 3
+crossings: $(TOP_BUILD)/wfs_top.json
+	$(PYTHON) tools/logic_depth.py --between-units 2 --between-bound $(CROSSING_BOUND) $<
 
 # pin plan and pack
 pack: $(TOP_BUILD)/wfs_top.json

@@ -6,6 +6,7 @@ rtl/core/wfs_core.sv
 rtl/core/wfs_regs.sv
 rtl/core/stream_slice.sv
 rtl/core/stream_buffer.sv
+rtl/core/reset_copy.sv
 rtl/core/reference_builder.sv
 rtl/core/camera_control.sv
 rtl/correlator/correlator.sv

@@ -298,6 +298,17 @@ module wfs_top #(
         .rst_sdram          (rst_sdram)
     );
 
+    // processing reset, one registered copy per unit, of the same depth as
+    // the copies inside the core, so the whole domain leaves reset together
+    logic rst_receiver, rst_register_demux, rst_camera_control, rst_capture, rst_stack, rst_regbus;
+
+    reset_copy u_reset_receiver (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_receiver));
+    reset_copy u_reset_register_demux (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_register_demux));
+    reset_copy u_reset_camera_control (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_camera_control));
+    reset_copy u_reset_capture (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_capture));
+    reset_copy u_reset_stack (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_stack));
+    reset_copy u_reset_regbus (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_regbus));
+
     // camera link data lanes
     logic [3:0][6:0] lane_word;
     /* verilator lint_off SYNCASYNCNET */
@@ -389,7 +400,7 @@ module wfs_top #(
         .delay_direction (delay_direction),
         .delay_cflag     (delay_cflag),
         .clk_proc        (clk_proc),
-        .rst_proc        (rst_proc),
+        .rst_proc        (rst_receiver),
         .trim            (cam_trim),
         .realign         (cam_realign),
         .cal_write       (cal_write),
@@ -466,7 +477,7 @@ module wfs_top #(
     // register slaves of the processing domain
     register_demux u_register_demux (
         .clk_proc      (clk_proc),
-        .rst_proc      (rst_proc),
+        .rst_proc      (rst_register_demux),
         .reg_valid     (reg_valid),
         .reg_ready     (reg_ready),
         .reg_write     (reg_write),
@@ -493,7 +504,7 @@ module wfs_top #(
 
     camera_control u_camera_control (
         .clk_proc     (clk_proc),
-        .rst_proc     (rst_proc),
+        .rst_proc     (rst_camera_control),
         .camctl_valid (camctl_valid),
         .camctl_ready (camctl_ready),
         .camctl_write (port_write),
@@ -543,7 +554,7 @@ module wfs_top #(
         .capture_last   (capture_last),
         .capture_abort  (capture_abort),
         .clk_proc       (clk_proc),
-        .rst_proc       (rst_proc),
+        .rst_proc       (rst_capture),
         .cap_valid      (cap_valid),
         .cap_ready      (cap_ready),
         .cap_write      (port_write),
@@ -722,7 +733,7 @@ module wfs_top #(
         .net_rdata         (net_rdata),
         .net_error         (net_error),
         .clk_proc          (clk_proc),
-        .rst_proc          (rst_proc),
+        .rst_proc          (rst_stack),
         .tap_slope_valid   (tap_slope_valid),
         .tap_slope_kind    (tap_slope_kind),
         .tap_slope_pair    (tap_slope_pair),
@@ -779,7 +790,7 @@ module wfs_top #(
         .mac_rdata              (mac_rdata),
         .mac_error              (mac_error),
         .clk_proc               (clk_proc),
-        .rst_proc               (rst_proc),
+        .rst_proc               (rst_regbus),
         .reg_valid              (reg_valid),
         .reg_ready              (reg_ready),
         .reg_write              (reg_write),

@@ -18,7 +18,9 @@ LUT_INPUTS = ("A", "B", "C", "D")
 CARRY_LOW = ("A0", "B0", "C0", "D0")
 CARRY_HIGH = ("A1", "B1", "C1", "D1")
 IGNORED = {"VHI", "VLO", "$scopeinfo", "DCCA", "TRELLIS_IO"}
-KNOWN = {"LUT4", "CCU2C", "PFUMX", "L6MUX21", "TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD", "PDPW16KD",
+# I/O and clock cells: their outputs start paths and their inputs end them
+BOUNDARY = {"CLKDIVF", "DELAYF", "ECLKSYNCB", "EHXPLLL", "IDDR71B", "IDDRX1F", "ODDRX1F", "ODDRX2F"}
+KNOWN = BOUNDARY | {"LUT4", "CCU2C", "PFUMX", "L6MUX21", "TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD", "PDPW16KD",
          "MULT18X18D"} | IGNORED
 
 
@@ -139,6 +141,12 @@ class Netlist:
                 arc(reads, outputs, 1.0)
                 start(outputs)
                 end([f"WAD{i}" for i in range(4)] + [f"DI{i}" for i in range(4)] + ["WRE"])
+            elif kind in BOUNDARY:
+                for pin, direction in cell["port_directions"].items():
+                    if direction == "output":
+                        start((pin,))
+                    else:
+                        end((pin,))
             elif kind in ("DP16KD", "PDPW16KD"):
                 for pin, direction in cell["port_directions"].items():
                     if direction == "output":
@@ -188,6 +196,52 @@ class Netlist:
             raise NetlistError(f"{self.name}: combinational loop in the netlist")
         self.depth = depth
         self.previous = previous
+
+    def crossings(self, depth, driver_group, end_group_of=None):
+        """Deepest path between each pair of units: for every endpoint, the most
+        levels from a start point in another unit, with the start point."""
+        indegree = defaultdict(int)
+        for source, targets in self.arcs.items():
+            for target, _, _ in targets:
+                indegree[target] += 1
+        reach = defaultdict(dict)
+        self.cross_previous = {}
+        for bit in self.starts:
+            group = driver_group.get(bit)
+            if group is not None:
+                reach[bit][group] = (self.starts[bit], bit)
+        ready = [bit for bit in set(self.arcs) | set(self.starts) if indegree[bit] == 0]
+        while ready:
+            bit = ready.pop()
+            here = reach.get(bit, {})
+            for target, weight, cell in self.arcs.get(bit, ()):
+                there = reach[target]
+                for group, (value, source) in here.items():
+                    if group not in there or value + weight > there[group][0]:
+                        there[group] = (value + weight, source)
+                        self.cross_previous[(target, group)] = (bit, cell)
+                indegree[target] -= 1
+                if indegree[target] == 0:
+                    ready.append(target)
+        pairs = {}
+        for bit, endpoint, group in self.ends:
+            if group == "(top)" and endpoint.startswith("output"):
+                continue
+            end_group = end_group_of(endpoint) if end_group_of else group_of(endpoint, depth)
+            for start_group, (value, source) in reach.get(bit, {}).items():
+                if start_group == end_group:
+                    continue
+                key = (start_group, end_group)
+                if key not in pairs or value > pairs[key][0]:
+                    pairs[key] = (value, source, endpoint, bit)
+        return pairs
+
+    def cross_path(self, bit, group):
+        cells = []
+        while (bit, group) in self.cross_previous:
+            bit, cell = self.cross_previous[(bit, group)]
+            cells.append(cell)
+        return cells[::-1]
 
     def path(self, bit):
         cells = []
@@ -292,6 +346,73 @@ def report(netlist, arguments):
     return failures
 
 
+class Units:
+    """The unit instance of each register. Mapped cells are named after a
+    neighbouring net, which can lie in another unit, so the RTL file of a
+    register's always block decides: its unit is the instance of that file on
+    the path of its name, else the only instance of that file. Cells without
+    an RTL file keep the instance path of their name."""
+
+    def __init__(self, module, depth):
+        self.depth = depth
+        self.instances = defaultdict(list)
+        self.file_of = {}
+        for name, cell in module.get("cells", {}).items():
+            if cell["type"] == "$scopeinfo":
+                source = str(cell.get("attributes", {}).get("module_src", "")).split(":")[0]
+                path = str(cell.get("attributes", {}).get("hdlname", name)).replace(" ", ".")
+                self.instances[source].append(path)
+                self.file_of[path] = source
+
+    def __call__(self, cell, name):
+        source = str(cell.get("attributes", {}).get("src", "")).split("|")[0].split(":")[0]
+        path = group_of(name, 99)
+        if source.startswith("rtl/") and source in self.instances:
+            parts = path.split(".") if path != "(top)" else []
+            found = None
+            for length in range(len(parts), 0, -1):
+                prefix = ".".join(parts[:length])
+                if self.file_of.get(prefix) == source:
+                    found = prefix
+                    break
+            if found is None and len(self.instances[source]) == 1:
+                found = self.instances[source][0]
+            if found is not None:
+                path = found
+        if path == "(top)":
+            return path
+        return ".".join(re.sub(r"\[\d+\]", "[]", part) for part in path.split(".")[:self.depth])
+
+
+def report_crossings(netlist, arguments):
+    drivers = netlist.driver_names()
+    cells = netlist.module["cells"]
+    unit_of = Units(netlist.module, arguments.between_units)
+    groups = {bit: unit_of(cells[name], name) for bit, name in drivers.items()
+              if not name.startswith("input ")}
+    for bit, name in drivers.items():
+        if name.startswith("input "):
+            groups[bit] = "(top)"
+    pairs = netlist.crossings(arguments.between_units, groups,
+                              lambda name: unit_of(cells[name], name))
+    bound = arguments.between_bound
+    ordered = sorted(pairs.items(), key=lambda item: (-item[1][0], item[0]))
+    above = [item for item in ordered if bound is not None and item[1][0] > bound]
+    print(f"unit {netlist.name}: {len(pairs)} pairs of units joined by a path,"
+          f" deepest {ordered[0][1][0] if ordered else 0.0:.2f} levels"
+          + (f", {len(above)} above the bound of {bound:g}" if bound is not None else ""))
+    shown = above if bound is not None else ordered[:arguments.paths]
+    kinds = {name: cell["type"] for name, cell in cells.items()}
+    for (start_group, end_group), (value, source, endpoint, bit) in shown:
+        print(f"  {value:6.2f}  {start_group} -> {end_group}:  {short(drivers.get(source, '?'))} -> {short(endpoint)}")
+        if arguments.verbose:
+            for cell in netlist.cross_path(bit, start_group):
+                print(f"            {kinds[cell]:<10} {cell}")
+    if above:
+        return [f"{netlist.name}: {len(above)} paths between units above {bound:g} levels"]
+    return []
+
+
 def natural(text):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
 
@@ -309,6 +430,10 @@ def main():
     parser.add_argument("--group-depth", type=int, default=1, help="hierarchy levels of a group")
     parser.add_argument("--carry-step", type=float, default=CARRY_STEP)
     parser.add_argument("--mult-levels", type=float, default=MULT_LEVELS)
+    parser.add_argument("--between-units", type=int, metavar="DEPTH",
+                        help="report the deepest path between each pair of units, a unit being"
+                             " the first DEPTH levels of the hierarchy")
+    parser.add_argument("--between-bound", type=float, help="fail if a path between units has more levels")
     parser.add_argument("--verbose", action="store_true", help="list the cells of every path shown")
     arguments = parser.parse_args()
 
@@ -316,7 +441,10 @@ def main():
     for path in arguments.netlists:
         try:
             netlist = Netlist(path, arguments.top, arguments.carry_step, arguments.mult_levels)
-            failures += report(netlist, arguments)
+            if arguments.between_units:
+                failures += report_crossings(netlist, arguments)
+            else:
+                failures += report(netlist, arguments)
         except NetlistError as error:
             print(f"error: {error}", file=sys.stderr)
             return 2

@@ -273,24 +273,30 @@ module frame_control #(
   end
 
   // launch counter
+  // commit_open is launch_pending && launch_count < LAUNCH_AT, kept as a
+  // register from the counter's next value so that the integrators' commit
+  // starts at a flip-flop.
   assign launch = launch_pending && launch_count == LAUNCH_AT;
-  assign commit_open = launch_pending && launch_count < LAUNCH_AT;
 
   always_ff @(posedge clk_proc or posedge rst_proc) begin
     if (rst_proc) begin
       launch_pending <= 1'b0;
       launch_count <= '0;
       launch_early <= 1'b0;
+      commit_open <= 1'b0;
       last_launched <= '0;
     end else begin
       if (frame_last && in_frame && !frame_start && !frame_abort) begin
         launch_pending <= 1'b1;
         launch_count <= launch_start;
         launch_early <= launch_start_early;
+        commit_open <= launch_start < LAUNCH_AT;
       end else if (launch) begin
         launch_pending <= 1'b0;
+        commit_open <= 1'b0;
       end else if (launch_pending) begin
         launch_count <= launch_count + 1'b1;
+        commit_open <= launch_count + 1'b1 < LAUNCH_AT;
       end
 
       if (launch)

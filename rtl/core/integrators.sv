@@ -204,7 +204,10 @@ module integrators #(
   // update pipeline
   tag_t tag [1:STAGES];
   logic [STAGES:1] discard;
+  // the verdict fields of the last stage are read one stage early
+  /* verilator lint_off UNUSEDSIGNAL */
   tag_t last;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [15:0] value_1;
   logic signed [15:0] value_2;
   logic signed [15:0] value_3;
@@ -282,9 +285,24 @@ module integrators #(
   logic frame_good;
   logic commit;
 
+  // The frame's verdict from frame control is compared one stage early and
+  // registered, so the number comparison ends in a flip-flop before the commit
+  // fans out to the bank registers. The pipeline never stalls, so the register
+  // belongs to the tag in the last stage. The commit window and the update
+  // enable stay current, since a commit in the launch cycle would change the
+  // bank that the launch latches; frame control registers both.
+  logic good_early;
+
+  always_ff @(posedge clk_proc or posedge rst_proc) begin
+    if (rst_proc)
+      good_early <= 1'b0;
+    else
+      good_early <= tag[STAGES-1].complete && !tag[STAGES-1].overrun
+                    && tag[STAGES-1].number == closed_number && closed_good;
+  end
+
   assign end_token = last.valid && last.kind == KIND_END;
-  assign frame_good = last.complete && !last.overrun
-                   && last.number == closed_number && closed_good;
+  assign frame_good = good_early;
   assign commit = end_token && frame_good && update_enable && commit_open
                && !discard[STAGES] && !integrator_reset;
 

@@ -54,6 +54,26 @@ module wfs_core #(
   output logic [3:0]        led
 );
 
+  // processing reset, one registered copy per unit
+  // rst_proc reached about 2,900 reset pins from one register across the die,
+  // and was the most overused net in the router's congestion map. Each unit
+  // now takes its own copy, one cycle behind rst_proc like every other copy
+  // of the processing domain, so all units leave reset in the same cycle.
+  logic rst_pixel_slice, rst_correlator, rst_result_buffer, rst_fit, rst_reconstructor, rst_value_slice, rst_integrators, rst_command_link, rst_frame_control, rst_regs, rst_builder, rst_glue;
+
+  reset_copy u_reset_pixel_slice (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_pixel_slice));
+  reset_copy u_reset_correlator (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_correlator));
+  reset_copy u_reset_result_buffer (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_result_buffer));
+  reset_copy u_reset_fit (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_fit));
+  reset_copy u_reset_reconstructor (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_reconstructor));
+  reset_copy u_reset_value_slice (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_value_slice));
+  reset_copy u_reset_integrators (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_integrators));
+  reset_copy u_reset_command_link (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_command_link));
+  reset_copy u_reset_frame_control (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_frame_control));
+  reset_copy u_reset_regs (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_regs));
+  reset_copy u_reset_builder (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_builder));
+  reset_copy u_reset_glue (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_glue));
+
   localparam int CTX_W = 35;
 
   // correlator
@@ -116,7 +136,7 @@ module wfs_core #(
 
   stream_slice #(.WIDTH(27)) u_pixel_slice (
     .clk       (clk_proc),
-    .rst       (rst_proc),
+    .rst       (rst_pixel_slice),
     .in_valid  (pix_valid),
     .in_ready  (pix_ready),
     .in_data   ({pix_abort, pix_last, pix_sof, pix_data}),
@@ -127,7 +147,7 @@ module wfs_core #(
 
   correlator u_correlator (
     .clk_proc       (clk_proc),
-    .rst_proc       (rst_proc),
+    .rst_proc       (rst_correlator),
     .pix_valid      (lane_pix_valid),
     .pix_ready      (lane_pix_ready),
     .pix_data       (lane_pix_data),
@@ -168,7 +188,7 @@ module wfs_core #(
   // ready on the enables of 552 flip-flops.
   stream_buffer #(.WIDTH(2 + 8 + 4 + 4 + 6 * 36 + CTX_W + 1)) u_result_buffer (
     .clk       (clk_proc),
-    .rst       (rst_proc),
+    .rst       (rst_result_buffer),
     .in_valid  (cor_valid),
     .in_ready  (cor_ready),
     .in_data   ({cor_kind, cor_subap, cor_dx, cor_dy, cor_min, cor_xm, cor_xp,
@@ -198,7 +218,7 @@ module wfs_core #(
 
   slope_fit u_fit (
     .clk_proc       (clk_proc),
-    .rst_proc       (rst_proc),
+    .rst_proc       (rst_fit),
     .result_valid   (result_valid),
     .result_ready   (result_ready),
     .result_kind    (result_kind),
@@ -255,7 +275,7 @@ module wfs_core #(
 
   reconstructor u_reconstructor (
     .clk_proc       (clk_proc),
-    .rst_proc       (rst_proc),
+    .rst_proc       (rst_reconstructor),
     .slope_valid    (slope_valid),
     .slope_ready    (slope_ready),
     .slope_kind     (slope_kind),
@@ -320,16 +340,39 @@ module wfs_core #(
   logic [6:0]         command_index;
   logic [15:0]        command_data;
 
+  // command value slice
+  // The integrators' ready is late (table port and command reads), and the
+  // reconstructor's set control counts its transfers, so the values pass a
+  // slice that registers ready on both sides.
+  logic               value_valid;
+  logic               value_ready;
+  logic [1:0]         value_kind;
+  logic [6:0]         value_index;
+  logic [15:0]        value_value;
+  logic [CTX_W-1:0]   value_context;
+  logic               value_overrun;
+
+  stream_slice #(.WIDTH(2 + 7 + 16 + CTX_W + 1)) u_value_slice (
+    .clk       (clk_proc),
+    .rst       (rst_value_slice),
+    .in_valid  (recon_valid),
+    .in_ready  (recon_ready),
+    .in_data   ({recon_kind, recon_index, recon_value, recon_context, recon_overrun}),
+    .out_valid (value_valid),
+    .out_ready (value_ready),
+    .out_data  ({value_kind, value_index, value_value, value_context, value_overrun})
+  );
+
   integrators #(.CTX_W(CTX_W)) u_integrators (
     .clk_proc         (clk_proc),
-    .rst_proc         (rst_proc),
-    .recon_valid      (recon_valid),
-    .recon_ready      (recon_ready),
-    .recon_kind       (recon_kind),
-    .recon_index      (recon_index),
-    .recon_value      (recon_value),
-    .recon_context    (recon_context),
-    .recon_overrun    (recon_overrun),
+    .rst_proc         (rst_integrators),
+    .recon_valid      (value_valid),
+    .recon_ready      (value_ready),
+    .recon_kind       (value_kind),
+    .recon_index      (value_index),
+    .recon_value      (value_value),
+    .recon_context    (value_context),
+    .recon_overrun    (value_overrun),
     .table_strobe     (table_strobe),
     .table_write      (table_write),
     .table_gain       (table_gain),
@@ -367,7 +410,7 @@ module wfs_core #(
 
   command_link u_command_link (
     .clk_proc        (clk_proc),
-    .rst_proc        (rst_proc),
+    .rst_proc        (rst_command_link),
     .launch          (launch),
     .launch_early    (launch_early),
     .launch_number   (closed_number),
@@ -409,7 +452,7 @@ module wfs_core #(
 
   frame_control #(.CTX_W(CTX_W)) u_frame_control (
     .clk_proc          (clk_proc),
-    .rst_proc          (rst_proc),
+    .rst_proc          (rst_frame_control),
     .cam_pll_lock      (cam_pll_lock),
     .pixel_toggle      (pixel_toggle),
     .last_toggle       (last_toggle),
@@ -467,7 +510,7 @@ module wfs_core #(
     .CAPABILITY   (CAPABILITY)
   ) u_regs (
     .clk_proc          (clk_proc),
-    .rst_proc          (rst_proc),
+    .rst_proc          (rst_regs),
     .reg_valid         (reg_valid),
     .reg_ready         (reg_ready),
     .reg_write         (reg_write),
@@ -536,8 +579,8 @@ module wfs_core #(
   // refusals of the other register slaves
   // registered once, because the capture and camera-control slaves sit
   // elsewhere on the die. The sticky flag needs the event, not its cycle.
-  always_ff @(posedge clk_proc or posedge rst_proc)
-    if (rst_proc)
+  always_ff @(posedge clk_proc or posedge rst_glue)
+    if (rst_glue)
       external_refused_q <= 1'b0;
     else
       external_refused_q <= external_refused;
@@ -547,7 +590,7 @@ module wfs_core #(
   // reference builder
   reference_builder u_builder (
     .clk_proc        (clk_proc),
-    .rst_proc        (rst_proc),
+    .rst_proc        (rst_builder),
     .pix_valid       (lane_pix_valid),
     .pix_ready       (lane_pix_ready),
     .pix_data        (lane_pix_data),
@@ -577,8 +620,8 @@ module wfs_core #(
   // reference writes and swaps reach the correlator through a register,
   // because the register file's write decode is placed apart from the lanes.
   // Writes and swaps move together, so their order is kept.
-  always_ff @(posedge clk_proc or posedge rst_proc)
-    if (rst_proc) begin
+  always_ff @(posedge clk_proc or posedge rst_glue)
+    if (rst_glue) begin
       ref_write <= 1'b0;
       ref_swap  <= 1'b0;
     end else begin
@@ -592,8 +635,8 @@ module wfs_core #(
   end
 
   // telemetry taps
-  always_ff @(posedge clk_proc or posedge rst_proc) begin
-    if (rst_proc) begin
+  always_ff @(posedge clk_proc or posedge rst_glue) begin
+    if (rst_glue) begin
       tap_slope_valid <= 1'b0;
       tap_slope_kind <= '0;
       tap_slope_pair <= '0;
@@ -632,19 +675,25 @@ module wfs_core #(
   logic [1:0]        packet_spare_count;
   logic [6:0]        packet_index;
 
+  logic              lane_bits_busy;
+
   always_ff @(posedge clk_proc) begin
     lane_bits_near <= lane_nibbles;
     lane_bits      <= lane_bits_near;
+    lane_bits_busy <= lane_bits_near != '0;
   end
 
-  wire packet_begin = !packet_running && lane_bits != '0;
+  // A packet's first nibble is at position 0, which never ends a word, so
+  // the word decode reads only the running count's registers and the
+  // nibble test is registered beside the data.
+  wire packet_begin = !packet_running && lane_bits_busy;
   wire packet_active = packet_running || packet_begin;
   wire [7:0] packet_position = packet_begin ? 8'd0 : packet_nibble;
-  wire packet_word_end = packet_active && packet_position[1:0] == 2'd3;
-  wire [5:0] packet_word = packet_position[7:2];
+  wire packet_word_end = packet_running && packet_nibble[1:0] == 2'd3;
+  wire [5:0] packet_word = packet_nibble[7:2];
 
-  always_ff @(posedge clk_proc or posedge rst_proc) begin
-    if (rst_proc) begin
+  always_ff @(posedge clk_proc or posedge rst_glue) begin
+    if (rst_glue) begin
       packet_running <= 1'b0;
       packet_nibble <= '0;
       packet_shift <= '0;

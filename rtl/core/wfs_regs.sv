@@ -137,14 +137,56 @@ module wfs_regs #(
   logic [31:0] scratch;
   logic refused_here;
 
+  // status from the other units
+  // Every status input is registered once here before it enters the read
+  // multiplexer or a write decision, so the route from a unit placed apart
+  // ends in a flip-flop. Reads see the status one cycle later, and the
+  // settle counters below cover the extra cycle of a swap or build request.
+  logic swap_pending_r, swap_refused_r, ref_pending_r, ref_active_r;
+  logic build_busy_r, build_done_r, build_failed_r;
+  logic camera_lost_r, pll_locked_r, cam_aligned_r, pixel_active_r;
+  logic [31:0] good_frames_r;
+  logic [15:0] frame_errors_r, aborted_frames_r;
+  logic active_set_r;
+  logic [7:0] enabled_count_r;
+  logic [143:0] idle_mask_r;
+  logic loop_closed_r;
+  logic [7:0] sticky_r;
+  logic [15:0] last_launched_r;
+  logic write_refused_r;
+
+  always_ff @(posedge clk_proc) begin
+    swap_pending_r <= swap_pending;
+    swap_refused_r <= swap_refused;
+    ref_pending_r <= ref_pending;
+    ref_active_r <= ref_active;
+    build_busy_r <= build_busy;
+    build_done_r <= build_done;
+    build_failed_r <= build_failed;
+    camera_lost_r <= camera_lost;
+    pll_locked_r <= pll_locked;
+    cam_aligned_r <= cam_aligned;
+    pixel_active_r <= pixel_active;
+    good_frames_r <= good_frames;
+    frame_errors_r <= frame_errors;
+    aborted_frames_r <= aborted_frames;
+    active_set_r <= active_set;
+    enabled_count_r <= enabled_count;
+    idle_mask_r <= idle_mask;
+    loop_closed_r <= loop_closed;
+    sticky_r <= sticky;
+    last_launched_r <= last_launched;
+    write_refused_r <= write_refused;
+  end
+
   // swap requests in flight
   logic [3:0] ref_settle;
   logic [3:0] swap_settle;
   logic ref_busy;
   logic swap_busy;
 
-  assign ref_busy = ref_pending || ref_settle != 0;
-  assign swap_busy = swap_pending || swap_settle != 0;
+  assign ref_busy = ref_pending_r || ref_settle != 0;
+  assign swap_busy = swap_pending_r || swap_settle != 0;
 
   always_ff @(posedge clk_proc or posedge rst_proc) begin
     if (rst_proc) begin
@@ -153,14 +195,14 @@ module wfs_regs #(
     end else begin
       if (ref_swap)
         ref_settle <= 4'(SETTLE_CYCLES);
-      else if (ref_pending)
+      else if (ref_pending_r)
         ref_settle <= '0;
       else if (ref_settle != 0)
         ref_settle <= ref_settle - 4'd1;
 
       if (swap_request)
         swap_settle <= 4'(SETTLE_CYCLES);
-      else if (swap_pending || swap_refused)
+      else if (swap_pending_r || swap_refused_r)
         swap_settle <= '0;
       else if (swap_settle != 0)
         swap_settle <= swap_settle - 4'd1;
@@ -244,43 +286,43 @@ module wfs_regs #(
       default: ;
     endcase
     case (address[2:0])
-      3'd0: group_value[1] = {28'd0, camera_lost, pixel_active, cam_aligned, pll_locked};
+      3'd0: group_value[1] = {28'd0, camera_lost_r, pixel_active_r, cam_aligned_r, pll_locked_r};
       3'd2: group_value[1] = {1'b0, cam_trim[3], 1'b0, cam_trim[2], 1'b0, cam_trim[1], 1'b0, cam_trim[0]};
-      3'd3: group_value[1] = good_frames;
-      3'd4: group_value[1] = {aborted_frames, frame_errors};
+      3'd3: group_value[1] = good_frames_r;
+      3'd4: group_value[1] = {aborted_frames_r, frame_errors_r};
       3'd5: group_value[1] = {16'd0, watchdog_time};
       default: ;
     endcase
     case (address[2:0])
-      3'd0: group_value[2] = idle_mask[31:0];
-      3'd1: group_value[2] = idle_mask[63:32];
-      3'd2: group_value[2] = idle_mask[95:64];
-      3'd3: group_value[2] = idle_mask[127:96];
-      3'd4: group_value[2] = {16'd0, idle_mask[143:128]};
-      3'd5: group_value[2] = {24'd0, enabled_count};
+      3'd0: group_value[2] = idle_mask_r[31:0];
+      3'd1: group_value[2] = idle_mask_r[63:32];
+      3'd2: group_value[2] = idle_mask_r[95:64];
+      3'd3: group_value[2] = idle_mask_r[127:96];
+      3'd4: group_value[2] = {16'd0, idle_mask_r[143:128]};
+      3'd5: group_value[2] = {24'd0, enabled_count_r};
       default: ;
     endcase
     if (address[2:0] == 3'd0)
       group_value[3] = {16'd0, cal_pointer};
     case (address[2:0])
       3'd0: group_value[4] = {24'd0, ref_pointer};
-      3'd3: group_value[4] = {27'd0, build_failed, build_done, build_busy, ref_pending, ref_active};
+      3'd3: group_value[4] = {27'd0, build_failed_r, build_done_r, build_busy_r, ref_pending_r, ref_active_r};
       3'd4: group_value[4] = {20'd0, ref_build};
       default: ;
     endcase
     case (address[2:0])
       3'd0: group_value[5] = {17'd0, rec_pointer};
-      3'd3: group_value[5] = {16'd0, enabled_count, 6'd0, swap_pending, active_set};
+      3'd3: group_value[5] = {16'd0, enabled_count_r, 6'd0, swap_pending_r, active_set_r};
       default: ;
     endcase
     case (address[2:0])
-      3'd1: group_value[6] = {31'd0, loop_closed};
+      3'd1: group_value[6] = {31'd0, loop_closed_r};
       3'd2: group_value[6] = {14'd0, slope_scale};
       default: ;
     endcase
     case (address[2:0])
-      3'd0: group_value[9] = {24'd0, sticky};
-      3'd1: group_value[9] = {16'd0, last_launched};
+      3'd0: group_value[9] = {24'd0, sticky_r};
+      3'd1: group_value[9] = {16'd0, last_launched_r};
       default: ;
     endcase
   end
@@ -343,7 +385,7 @@ module wfs_regs #(
       build_range_ok <= 1'b1;
     end else begin
       for (int g = 0; g < 9; g++)
-        group_enabled[g] <= active_set ? mask_set1[16 * g + int'(ref_build[3:0])]
+        group_enabled[g] <= active_set_r ? mask_set1[16 * g + int'(ref_build[3:0])]
                                        : mask_set0[16 * g + int'(ref_build[3:0])];
       build_enabled <= ref_build[7:4] < 4'd9 && group_enabled[ref_build[7:4]];
       build_range_ok <= ref_build[7:0] < 8'(SUBAPERTURES) && ref_build[11:8] <= 4'(MAX_LOG_FRAMES);
@@ -356,7 +398,7 @@ module wfs_regs #(
   // writes that name a known register but cannot be carried out
   logic build_refused;
 
-  assign build_refused = ref_busy || build_busy || !build_range_ok || !build_enabled;
+  assign build_refused = ref_busy || build_busy_r || !build_range_ok || !build_enabled;
 
   always_comb begin
     case (target_q)
@@ -364,16 +406,16 @@ module wfs_regs #(
       T_WATCHDOG, T_CAL_ADDR, T_REF_ADDR, T_REC_ADDR:
                       refuse = !value_ok_q;
       T_CAL_DATA:     refuse = !cal_valid;
-      T_REF_DATA:     refuse = ref_busy || build_busy || !ref_valid;
-      T_REF_CONTROL:  refuse = !value_ok_q || (wdata[0] && build_busy) || (wdata[1] && build_refused);
+      T_REF_DATA:     refuse = ref_busy || build_busy_r || !ref_valid;
+      T_REF_CONTROL:  refuse = !value_ok_q || (wdata[0] && build_busy_r) || (wdata[1] && build_refused);
       T_REC_DATA:     refuse = swap_busy || !rec_valid;
-      T_LOOP_CONTROL: refuse = wants_close && camera_lost;
+      T_LOOP_CONTROL: refuse = wants_close && camera_lost_r;
       default:        refuse = 1'b0;
     endcase
   end
 
   // register file
-  assign refused_write = refused_here || write_refused;
+  assign refused_write = refused_here || write_refused_r;
 
   always_ff @(posedge clk_proc or posedge rst_proc) begin
     if (rst_proc) begin

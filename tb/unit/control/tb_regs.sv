@@ -421,9 +421,12 @@ module tb_regs;
     swap_answer = 1'b1;
     swap_refuse = 1'b0;
     reg_write_ok(A_STATUS_STICKY, 32'h10);
+    // the register file registers its status inputs, so a read sees an event
+    // two cycles later than the unit that raised it (specification, Timing closure)
     write_refused = 1'b1;
     idle(1);
     write_refused = 1'b0;
+    idle(2);
     reg_expect(A_STATUS_STICKY, 32'h10, "refused write from the reconstructor");
 
     // W1C of the sticky flags, one bit at a time
@@ -438,6 +441,7 @@ module tb_regs;
     swap_refused = 1'b0;
     write_refused = 1'b0;
     frame_abort = 1'b0;
+    idle(2);
     reg_expect(A_STATUS_STICKY, 32'hF4, "sticky events");
     for (int b = 0; b < 8; b++) begin
       reg_write_ok(A_STATUS_STICKY, 32'h1 << b);

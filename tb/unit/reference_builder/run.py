@@ -15,7 +15,7 @@ from wfsmodel.pipeline import FRAME, build_reference  # noqa: E402
 RTL = ["rtl/core/wfs_regs.sv", "rtl/core/frame_control.sv", "rtl/core/reference_builder.sv"]
 CORE_RTL = ["tb/ecp5/MULT18X18D.sv", "rtl/correlator/correlator_pkg.sv", "rtl/core/command_link.sv",
             "rtl/core/frame_control.sv", "rtl/core/integrators.sv", "rtl/core/reference_builder.sv",
-            "rtl/core/wfs_core.sv", "rtl/core/wfs_regs.sv", "rtl/core/stream_slice.sv", "rtl/core/stream_buffer.sv",
+            "rtl/core/wfs_core.sv", "rtl/core/wfs_regs.sv", "rtl/core/stream_slice.sv", "rtl/core/stream_buffer.sv", "rtl/core/reset_copy.sv",
             "rtl/correlator/correlator.sv", "rtl/correlator/correlator_lane.sv",
             "rtl/correlator/correlator_mean.sv", "rtl/correlator/correlator_multiplier.sv",
             "rtl/fit/fit_divider.sv", "rtl/fit/slope_fit.sv", "rtl/reconstructor/recon_bank.sv",

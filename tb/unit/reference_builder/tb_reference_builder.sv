@@ -273,6 +273,9 @@ module tb_reference_builder;
 
   task automatic expect_status(input logic [4:0] wanted, input string what);
     logic [31:0] value;
+    // the register file registers the builder's status before it reads it
+    // (specification, Timing closure), so a read waits out those cycles
+    idle(2);
     reg_read(A_REF_STATUS, value);
     if (value !== {27'd0, wanted})
       fail($sformatf("%s: REF_STATUS 0x%0h, expected 0x%0h", what, value, wanted));

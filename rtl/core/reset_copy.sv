@@ -1,0 +1,14 @@
+module reset_copy (
+  input  logic clk,
+  input  logic rst_in,
+  output logic rst_out
+);
+
+  // A unit's own registered copy of its domain reset, placed by the unit it
+  // serves. Every unit of a domain takes a copy of the same depth, so they
+  // leave reset in the same cycle. keep stops synthesis from merging the
+  // copies back into one register with one net across the die.
+  (* keep *) always_ff @(posedge clk)
+    rst_out <= rst_in;
+
+endmodule
