@@ -13,17 +13,35 @@ lint:
 test-model:
 	$(PYTHON) -m pytest -q tests/model
 
-test-units:
+# the unit benches build and run in folders of their own, so they can run side
+# by side (make -j4 test-units)
+UNIT_BENCHES := unit-receiver unit-correlator unit-fit unit-reconstructor unit-control \
+	unit-reference-builder unit-camera-control unit-regbus unit-eth-mac unit-net-stack unit-capture
+.PHONY: test-units $(UNIT_BENCHES)
+
+test-units: $(UNIT_BENCHES)
+
+unit-receiver:
 	$(MAKE) -C tb/unit/receiver
+unit-correlator:
 	$(PYTHON) tb/unit/correlator/run.py --quick
+unit-fit:
 	$(PYTHON) tb/unit/fit/run.py
+unit-reconstructor:
 	$(PYTHON) tb/unit/reconstructor/run.py
+unit-control:
 	$(MAKE) -C tb/unit/control all
+unit-reference-builder:
 	$(MAKE) -C tb/unit/reference_builder
+unit-camera-control:
 	$(MAKE) -C tb/unit/camera_control
+unit-regbus:
 	$(MAKE) -C tb/unit/regbus
+unit-eth-mac:
 	$(MAKE) -C tb/unit/eth_mac
+unit-net-stack:
 	$(MAKE) -C tb/unit/net_stack
+unit-capture:
 	$(MAKE) -C tb/unit/capture
 
 docs:

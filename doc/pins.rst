@@ -231,6 +231,16 @@ protocol unit starts the pulses only after the response of the packet that
 requested them has left, and the register protocol describes that order. An
 unlocked PLL_LL resets both RGMII domains as well.
 
+Synthesis reports these paths as a logic loop: the Ethernet pulse register of
+the processing domain asserts the RGMII transmit reset, which clears the
+transmit-domain pulse registers, whose processing pulse asserts the
+processing reset, which (through the register unit's reset copy) clears the
+Ethernet pulse register. Every arc of the loop is an asynchronous set or
+clear that only drives its register towards its reset value, and each domain
+holds its reset in the set stages of the reset controller until the third
+edge of its clock, so the loop settles at once and cannot oscillate. The
+warning is expected in every synthesis log.
+
 What a reset of one domain alone does at the top level:
 
 * Pixel. The receiver's pixel side is reset. The bank 7 edge clock, CLKDIVF and

@@ -8,6 +8,7 @@ which must fail. The run fails if any planted fault goes unnoticed, if a row's
 line cannot be found, or if an operator does not change its line.
 """
 import argparse
+import concurrent.futures
 import csv
 import random
 import re
@@ -177,48 +178,59 @@ def apply(row, tree):
     return line, changed
 
 
+def run_row(row, timeout):
+    """Apply one row to its own copy of the tree and run its check; returns the
+    report lines and whether the plant was caught."""
+    lines = []
+    with tempfile.TemporaryDirectory(prefix="plant") as scratch:
+        tree = Path(scratch) / "tree"
+        shutil.copytree(ROOT, tree, symlinks=True,
+                        ignore=shutil.ignore_patterns(".git", "build", "__pycache__"))
+        (tree / "build").mkdir()
+        try:
+            before, after = apply(row, tree)
+        except RuntimeError as error:
+            return [f"ERROR {error}"], False
+        start = time.time()
+        try:
+            result = subprocess.run(row["check"], shell=True, cwd=tree, timeout=timeout,
+                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+            caught = result.returncode != 0
+            output = result.stdout
+            verdict = "caught" if caught else "MISSED"
+        except subprocess.TimeoutExpired as expired:
+            # a check that runs out of time has not decided, so the plant
+            # is not counted as caught
+            caught = False
+            output = expired.stdout or ""
+            if isinstance(output, bytes):
+                output = output.decode(errors="replace")
+            verdict = "UNDECIDED (time-out)"
+        seconds = time.time() - start
+        lines.append(f"row {row['id']} {row['file']} {row['operator']}: {verdict} by '{row['check']}' "
+                     f"in {seconds:.0f} s")
+        lines.append(f"  - {before.strip()}")
+        lines.append(f"  + {after.strip()}")
+        if not caught:
+            lines.extend(output.splitlines()[-20:])
+    return lines, caught
+
+
 def run(args):
     rows = [row for row in read_table() if row["status"] == "active"]
     if args.only:
         rows = [row for row in rows if row["id"] in args.only.split(",")]
     if not rows:
         sys.exit("plant table has no active row")
+    # every row works in its own copy of the tree, so rows run side by side;
+    # the reports are printed in table order
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(lambda row: run_row(row, args.timeout), rows))
     failures = 0
-    for row in rows:
-        with tempfile.TemporaryDirectory(prefix="plant") as scratch:
-            tree = Path(scratch) / "tree"
-            shutil.copytree(ROOT, tree, symlinks=True,
-                            ignore=shutil.ignore_patterns(".git", "build", "__pycache__"))
-            (tree / "build").mkdir()
-            try:
-                before, after = apply(row, tree)
-            except RuntimeError as error:
-                print(f"ERROR {error}")
-                failures += 1
-                continue
-            start = time.time()
-            try:
-                result = subprocess.run(row["check"], shell=True, cwd=tree, timeout=args.timeout,
-                                        stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-                caught = result.returncode != 0
-                output = result.stdout
-                verdict = "caught" if caught else "MISSED"
-            except subprocess.TimeoutExpired as expired:
-                # a check that runs out of time has not decided, so the plant
-                # is not counted as caught
-                caught = False
-                output = expired.stdout or ""
-                if isinstance(output, bytes):
-                    output = output.decode(errors="replace")
-                verdict = "UNDECIDED (time-out)"
-            seconds = time.time() - start
-            print(f"row {row['id']} {row['file']} {row['operator']}: {verdict} by '{row['check']}' "
-                  f"in {seconds:.0f} s")
-            print(f"  - {before.strip()}")
-            print(f"  + {after.strip()}")
-            if not caught:
-                failures += 1
-                print("\n".join(output.splitlines()[-20:]))
+    for lines, caught in results:
+        print("\n".join(lines))
+        if not caught:
+            failures += 1
     print(f"{len(rows) - failures} caught, {failures} missed")
     sys.exit(1 if failures else 0)
 
@@ -234,6 +246,7 @@ def main():
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--only")
     run_parser.add_argument("--timeout", type=int, default=600)
+    run_parser.add_argument("--jobs", type=int, default=3, help="rows run side by side")
     run_parser.set_defaults(handler=run)
     args = parser.parse_args()
     args.handler(args)
