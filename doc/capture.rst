@@ -19,8 +19,8 @@ interface units.
 Module                 Clock           Function
 =====================  ==============  ======================================================================
 ``capture_writer``     pixel           capture FIFO write side, frame markers, abort marker after an overflow
-``capture_fifo``       pixel, SDRAM    512 x 36 dual-clock FIFO in two DP16KD, Gray pointers, read through the
-                                       block RAM output register
+``capture_fifo``       pixel, SDRAM    512 x 36 dual-clock FIFO in two DP16KD, Gray pointers, read ahead through
+                                       the block RAM output register into a four-word buffer
 ``capture_regs``       processing      register group, request checks, mirror of the SDRAM domain's state
 ``capture_word_sync``  both ways       request word to the SDRAM domain, report back
 ``capture_store``      SDRAM           capture state and count, burst assembly, readout sequencing
@@ -49,9 +49,13 @@ Bits   Contents
 31:0   ``{4'b0, x even, 4'b0, x odd}``, the stored word
 =====  ==================================================
 
-The store engine reads the FIFO through three registers: the output register
-of the block RAM, a plain register and the entry register, where the entry is
-sorted into sof, word or abort of the current generation. It gathers the words
+The FIFO reads its block RAM ahead, through the block RAM output register,
+into a buffer of four words whenever the words in its two read stages and in
+the buffer leave room; that room is a register, so the block RAM's read enable
+comes from registers beside it and never waits on the store engine. The store
+engine takes words from the buffer into a plain register and then the entry
+register, where the entry is sorted into sof, word or abort of the current
+generation. It gathers the words
 of a frame into an 8-word burst register ``A``. A full burst moves to the
 request register ``B`` once ``B`` is empty, and the controller takes it from
 there, so the FIFO keeps draining while a burst waits. Frame ``f`` of a
@@ -570,6 +574,14 @@ through the readout range compare to the request number. The changes were:
   registered;
 * the register group decodes an access in one cycle and decides it in the
   next.
+
+On the whole device (``runs/pnr/integration.md``) the SDRAM clock still
+missed on some seeds (116.67 and 119.66 MHz) on the path from the store
+engine's pipeline registers through its chain of advance conditions to the
+read enable of the FIFO's block RAM, with 2.7 ns of route to the block RAM.
+The FIFO now reads ahead into its own four-word buffer on a registered room
+flag, and the store engine takes words from that buffer, so the chain ends at
+registers of the FIFO.
 
 Verification
 ------------

@@ -84,7 +84,7 @@ module capture #(
     );
 
     // capture fifo
-    logic        fifo_read, fifo_shift, fifo_read_open, fifo_empty;
+    logic        fifo_take, fifo_valid, fifo_read_open;
     logic [35:0] fifo_read_data;
     logic [FIFO_ADDR:0] fifo_fill;
 
@@ -97,11 +97,10 @@ module capture #(
         .full         (fifo_full),
         .clk_read     (clk_sdram),
         .read_reset   (fifo_read_reset),
-        .read_enable  (fifo_read),
-        .output_enable (fifo_shift),
+        .read_take    (fifo_take),
+        .read_valid   (fifo_valid),
         .read_data    (fifo_read_data),
         .read_open    (fifo_read_open),
-        .empty        (fifo_empty),
         .fill         (fifo_fill)
     );
 
@@ -174,10 +173,9 @@ module capture #(
         .burst_taken   (burst_taken),
         .read_valid    (read_valid),
         .read_data     (read_data),
-        .fifo_read     (fifo_read),
-        .fifo_shift    (fifo_shift),
+        .fifo_take     (fifo_take),
+        .fifo_valid    (fifo_valid),
         .fifo_data     (fifo_read_data),
-        .fifo_empty    (fifo_empty),
         .fifo_open     (fifo_read_open),
         .fifo_fill     (10'(fifo_fill)),
         .enable        (enable),

@@ -11,11 +11,10 @@ module capture_fifo #(
 
     input  logic             clk_read,
     input  logic             read_reset,
-    input  logic             read_enable,
-    input  logic             output_enable,
+    input  logic             read_take,
+    output logic             read_valid,
     output logic [WIDTH-1:0] read_data,
     output logic             read_open,
-    output logic             empty,
     output logic [ADDR:0]    fill
 );
     function automatic logic [ADDR:0] to_gray(input logic [ADDR:0] value);
@@ -78,14 +77,30 @@ module capture_fifo #(
         end
 
     // read side
+    // The block ram is read ahead into a four-word buffer whenever the words
+    // in its two read stages and in the buffer leave room, a flag kept as a
+    // register. The consumer takes words from the buffer, so its late take
+    // ends at that register and at the buffer pointers, and the block ram's
+    // enable comes from registers beside it.
+    localparam int AHEAD = 4;
+
     logic [ADDR:0] read_next;
-    logic          empty_flag, read;
+    logic          empty_flag, empty, read;
+    logic          room, stage_1, stage_2;
+    logic [2:0]    held, held_next, ahead_next;
+    logic [1:0]    held_write, held_read;
+    logic [WIDTH-1:0] held_words [AHEAD];
+    logic [WIDTH-1:0] array_data;
 
     capture_bit_sync #(.WIDTH(ADDR + 1)) u_write_pointer (
         .clk(clk_read), .rst(read_reset), .d(write_gray), .q(write_gray_read));
 
     assign empty = empty_flag || !read_open;
-    assign read  = read_enable && !empty;
+    assign read  = room && !empty;
+
+    // words read ahead: in the array stage, in the output register, in the buffer
+    assign held_next  = held + 3'(stage_2) - 3'(read_take && read_valid);
+    assign ahead_next = held_next + 3'(stage_1) + 3'(read);
 
     // Both outcomes of the empty compare are ready before the read decision.
     always_ff @(posedge clk_read or posedge read_reset)
@@ -96,6 +111,13 @@ module capture_fifo #(
             write_bin_read <= '0;
             empty_flag     <= 1'b1;
             fill           <= '0;
+            room           <= 1'b0;
+            stage_1        <= 1'b0;
+            stage_2        <= 1'b0;
+            held           <= '0;
+            held_write     <= '0;
+            held_read      <= '0;
+            read_valid     <= 1'b0;
         end else begin
             write_bin_read <= from_gray(write_gray_read);
             empty_flag     <= read ? read_next == write_bin_read : read_bin == write_bin_read;
@@ -105,13 +127,38 @@ module capture_fifo #(
                 read_next <= read_next + 1'b1;
                 read_gray <= to_gray(read_next);
             end
+            // a closed fifo drops what it read ahead, as the consumer does
+            if (!read_open) begin
+                stage_1    <= 1'b0;
+                stage_2    <= 1'b0;
+                held       <= '0;
+                held_read  <= held_write;
+                read_valid <= 1'b0;
+                room       <= 1'b0;
+            end else begin
+                stage_1    <= read;
+                stage_2    <= stage_1;
+                held       <= held_next;
+                read_valid <= held_next != 3'd0;
+                room       <= ahead_next < 3'(AHEAD);
+                if (stage_2)
+                    held_write <= held_write + 2'd1;
+                if (read_take && read_valid)
+                    held_read <= held_read + 2'd1;
+            end
         end
+
+    always_ff @(posedge clk_read)
+        if (stage_2)
+            held_words[held_write] <= array_data;
+
+    assign read_data = held_words[held_read];
 
     // The read data pass the output register of the block ram, because
     // without it the clock to output delay leaves no time for a route to a
     // register at the sdram clock. Synthesis gets DP16KD cells, and simulation
-    // a model of the same two stages: read reads the array, output_enable
-    // loads the output register.
+    // a model of the same two stages: read loads the array stage, and the
+    // output register loads on every clock.
 `ifdef SYNTHESIS
     localparam int BLOCKS = (WIDTH + 17) / 18;
 
@@ -119,7 +166,7 @@ module capture_fifo #(
     wire  [18*BLOCKS-1:0] read_wide;
 
     assign write_wide = (18 * BLOCKS)'(write_data);
-    assign read_data  = read_wide[WIDTH-1:0];
+    assign array_data = read_wide[WIDTH-1:0];
 
     // 1024 x 18 each, address in AD13 to AD4, AD1 and AD0 the byte enables of the write port
     for (genvar b = 0; b < BLOCKS; b++) begin : g_block
@@ -152,7 +199,7 @@ module capture_fifo #(
             .DOA0 (), .DOA1 (), .DOA2 (), .DOA3 (), .DOA4 (), .DOA5 (), .DOA6 (), .DOA7 (), .DOA8 (),
             .DOA9 (), .DOA10 (), .DOA11 (), .DOA12 (), .DOA13 (), .DOA14 (), .DOA15 (), .DOA16 (), .DOA17 (),
 
-            .CLKB (clk_read), .CEB (read), .OCEB (output_enable), .WEB (1'b0), .RSTB (1'b0),
+            .CLKB (clk_read), .CEB (read), .OCEB (1'b1), .WEB (1'b0), .RSTB (1'b0),
             .CSB0 (1'b0), .CSB1 (1'b0), .CSB2 (1'b0),
             .ADB0 (address_b[0]), .ADB1 (address_b[1]), .ADB2 (address_b[2]), .ADB3 (address_b[3]),
             .ADB4 (address_b[4]), .ADB5 (address_b[5]), .ADB6 (address_b[6]), .ADB7 (address_b[7]),
@@ -180,8 +227,7 @@ module capture_fifo #(
     always_ff @(posedge clk_read) begin
         if (read)
             array_out <= memory[read_bin[ADDR-1:0]];
-        if (output_enable)
-            read_data <= array_out;
+        array_data <= array_out;
     end
 `endif
 endmodule

@@ -15,10 +15,9 @@ module capture_store (
     input  logic             read_valid,
     input  logic [31:0]      read_data,
 
-    output logic             fifo_read,
-    output logic             fifo_shift,
+    output logic             fifo_take,
+    input  logic             fifo_valid,
     input  logic [35:0]      fifo_data,
-    input  logic             fifo_empty,
     input  logic             fifo_open,
     input  logic [9:0]       fifo_fill,
     output logic             enable,
@@ -97,7 +96,7 @@ module capture_store (
     // dropped, so that the read of the fifo does not depend on the entry. A
     // moves only into an empty B, so the controller's taken flag stays out of
     // this logic.
-    logic        fetched, staged, held, entry_valid, advance, hold_advance, stage_advance, stall;
+    logic        held, entry_valid, advance, hold_advance, stall;
     logic [35:0] held_entry;
 
     // entry sorted on its way in: sof, word or abort of the current generation
@@ -124,9 +123,7 @@ module capture_store (
     assign stall         = entry_valid && !space;
     assign advance       = !entry_valid || !stall;
     assign hold_advance  = !held || advance;
-    assign stage_advance = !staged || hold_advance;
-    assign fifo_read     = !fifo_empty && (!fetched || stage_advance);
-    assign fifo_shift    = fetched && stage_advance;
+    assign fifo_take     = fifo_valid && hold_advance;
     assign frame_end     = store_word && entry_word && entry_last && at_last;
     assign frame_broken  = store_word && entry_word && entry_last != at_last;
     assign rewind        = in_frame && ((entry_valid && accepting && (entry_abort || (entry_sof && space)))
@@ -175,8 +172,6 @@ module capture_store (
             capturing    <= 1'b0;
             accepting    <= 1'b0;
             generation   <= 1'b0;
-            fetched      <= 1'b0;
-            staged       <= 1'b0;
             held         <= 1'b0;
             entry_valid  <= 1'b0;
             in_frame     <= 1'b0;
@@ -208,16 +203,11 @@ module capture_store (
             end else if (acted)
                 number <= request_number;
 
-            fetched <= fifo_read || (fetched && !stage_advance);
-            if (stage_advance)
-                staged <= fetched;
             if (hold_advance)
-                held <= staged;
+                held <= fifo_valid;
             if (advance)
                 entry_valid <= held;
             if (!fifo_open) begin
-                fetched     <= 1'b0;
-                staged      <= 1'b0;
                 held        <= 1'b0;
                 entry_valid <= 1'b0;
             end
@@ -277,7 +267,7 @@ module capture_store (
 
     // capture datapath
     always_ff @(posedge clk) begin
-        if (staged && hold_advance)
+        if (fifo_take)
             held_entry <= fifo_data;
         if (held && advance) begin
             entry_sof   <= matched && held_entry[32] && !held_entry[34];

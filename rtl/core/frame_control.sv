@@ -273,10 +273,10 @@ module frame_control #(
   end
 
   // launch counter
-  // commit_open is launch_pending && launch_count < LAUNCH_AT, kept as a
-  // register from the counter's next value so that the integrators' commit
-  // starts at a flip-flop.
-  assign launch = launch_pending && launch_count == LAUNCH_AT;
+  // launch is launch_pending && launch_count == LAUNCH_AT and commit_open is
+  // launch_pending && launch_count < LAUNCH_AT, both kept as registers from
+  // the counter's next value, so that the command link and the integrators'
+  // commit and latch start at flip-flops.
 
   always_ff @(posedge clk_proc or posedge rst_proc) begin
     if (rst_proc) begin
@@ -284,6 +284,7 @@ module frame_control #(
       launch_count <= '0;
       launch_early <= 1'b0;
       commit_open <= 1'b0;
+      launch <= 1'b0;
       last_launched <= '0;
     end else begin
       if (frame_last && in_frame && !frame_start && !frame_abort) begin
@@ -291,12 +292,15 @@ module frame_control #(
         launch_count <= launch_start;
         launch_early <= launch_start_early;
         commit_open <= launch_start < LAUNCH_AT;
+        launch <= launch_start == LAUNCH_AT;
       end else if (launch) begin
         launch_pending <= 1'b0;
         commit_open <= 1'b0;
+        launch <= 1'b0;
       end else if (launch_pending) begin
         launch_count <= launch_count + 1'b1;
         commit_open <= launch_count + 1'b1 < LAUNCH_AT;
+        launch <= launch_count + 1'b1 == LAUNCH_AT;
       end
 
       if (launch)
@@ -309,7 +313,20 @@ module frame_control #(
   logic [15:0] packet_us;
   logic packet_due;
 
-  assign watchdog_launch = camera_lost && packet_due && !launch_pending && !link_busy;
+  // The watchdog launch leaves a register one cycle after its condition, so
+  // the command link's busy flag and the loss flag end here rather than
+  // running on to the command latch. The condition itself restarts the
+  // spacing count and clears packet_due, so the spacing is unchanged and the
+  // condition cannot hold again in the cycle of the launch.
+  logic watchdog_fire;
+
+  assign watchdog_fire = camera_lost && packet_due && !launch_pending && !link_busy;
+
+  always_ff @(posedge clk_proc or posedge rst_proc)
+    if (rst_proc)
+      watchdog_launch <= 1'b0;
+    else
+      watchdog_launch <= watchdog_fire;
 
   always_ff @(posedge clk_proc or posedge rst_proc) begin
     if (rst_proc) begin
@@ -317,7 +334,7 @@ module frame_control #(
       packet_us <= '0;
       packet_due <= 1'b0;
     end else begin
-      if (loss_onset || launch || watchdog_launch) begin
+      if (loss_onset || launch || watchdog_fire) begin
         packet_prescale <= '0;
         packet_us <= '0;
       end else if (packet_prescale == 7'(CYCLES_PER_US - 1)) begin
@@ -330,7 +347,7 @@ module frame_control #(
 
       if (loss_onset)
         packet_due <= 1'b1;
-      else if (!camera_lost || launch || watchdog_launch)
+      else if (!camera_lost || launch || watchdog_fire)
         packet_due <= 1'b0;
       else if (packet_us >= watchdog_time)
         packet_due <= 1'b1;

@@ -85,7 +85,9 @@ module correlator
   // word offered in the first cycle after a reset is taken.
   logic reset;
 
-  always_ff @(posedge clk_proc)
+  // keep: without it synthesis merged this copy with an identical copy in
+  // another block placed far away, whose net then reached this logic
+  (* keep *) always_ff @(posedge clk_proc)
     reset <= rst_proc;
 
   // input position and slots

@@ -47,7 +47,9 @@ module slope_fit #(
   // local copy of the reset, the ports are idle while either is asserted
   logic reset;
 
-  always_ff @(posedge clk_proc)
+  // keep, as on every reset copy, so that synthesis cannot merge it with an
+  // identical register of another unit
+  (* keep *) always_ff @(posedge clk_proc)
     reset <= rst_proc;
 
   // record store pointers

@@ -75,7 +75,9 @@ module reconstructor #(
   // without a handshake and one in the first cycle after a reset must count.
   logic reset;
 
-  always_ff @(posedge clk_proc)
+  // keep: without it synthesis merged this copy with an identical copy in
+  // another block placed far away, whose net then reached this logic
+  (* keep *) always_ff @(posedge clk_proc)
     reset <= rst_proc;
 
   // set control

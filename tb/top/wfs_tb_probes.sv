@@ -210,6 +210,6 @@ bind capture_fifo wfs_tb_fifo_probe #(.DEPTH(2 ** ADDR)) fifo_probe (
   .full(full),
   .clk_read(clk_read),
   .read_reset(read_reset),
-  .read_enable(read_enable),
+  .read_enable(read),
   .empty(empty)
 );

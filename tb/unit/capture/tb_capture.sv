@@ -569,9 +569,9 @@ module tb_capture #(
         plan_at[first + 1] = -1;
         plan_capture(first, 3);
         wait (camera_frame == first + 1 && camera_index > 10000);
-        force dut.u_store.fifo_read = 1'b0;
+        force dut.u_store.fifo_take = 1'b0;
         #(30us);
-        release dut.u_store.fifo_read;
+        release dut.u_store.fifo_take;
         wait_status(0, 0, 2ms, "capture end after an overflow");
         expect_status(3, 0, 0, 0, 0, "capture with an overflow");
         reg_read(16'h0804, value);

@@ -231,7 +231,9 @@ module tb_command_link;
     expect_equal(packet.start, last_cycle + LAUNCH_CYCLES, "frame packet while lost");
     expect_equal(packet.words[1], 16'b001111, "frame packet flags while lost");
     packet = packets.pop_front();
-    expect_equal(packet.start, last_cycle + LAUNCH_CYCLES + 120 * 5 + 2, "first watchdog packet after the frame packet");
+    // the frame launch restarts the spacing count, and a watchdog packet leaves
+    // one cycle after its condition because frame control registers its launch
+    expect_equal(packet.start, last_cycle + LAUNCH_CYCLES + 120 * 5 + 3, "first watchdog packet after the frame packet");
     toggling = 1'b1;
     idle(100);
     packets.delete();
