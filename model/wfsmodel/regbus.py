@@ -640,7 +640,8 @@ class CaseRun:
                 words = self.flight.pop(name)
                 if detail in ("during pulse", "after pulse"):
                     self.pulse_window = detail == "during pulse"
-                    self.target.issue()
+                    if self.target.issue() & RESET_ETHERNET:
+                        self.steps.append(Step("ethernet_pulse"))
                     self.pulse_window = False
                 if name in faults:
                     self.registers.accesses = 0
@@ -666,8 +667,10 @@ class CaseRun:
                 else:
                     raise CaseError(f"line {event.line}: unknown domain {domain!r}")
             elif action == "wait_pulse":
-                self.target.issue()
+                bits = self.target.issue()
                 self.steps.append(Step("wait_pulse"))
+                if bits & RESET_ETHERNET:
+                    self.steps.append(Step("ethernet_pulse"))
             elif action == "quiet":
                 self.flight.clear()
                 self.steps.append(Step("quiet"))

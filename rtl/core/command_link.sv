@@ -85,18 +85,26 @@ module command_link #(
   logic [15:0] arriving;
   logic [7:0] next_count;
 
+  // The word's kind is kept in registers beside the word count, so the
+  // command from the integrators meets one multiplexer before the CRC.
+  logic word_number, word_flags, word_crc, word_data, word_open;
+  logic [15:0] header;
+
   assign lane = count[1:0] - 2'd1;
   assign next_count = count + 8'd1;
-  assign arriving = word == 7'd0 ? number
-                  : word == 7'd1 ? flags
-                  : word == 7'(CRC_WORD) ? crc
-                  : command_data;
+  assign header = word_number ? number : word_flags ? flags : crc;
+  assign arriving = word_data ? command_data : header;
 
   always_ff @(posedge clk_proc or posedge rst_proc) begin
     if (rst_proc) begin
       busy <= 1'b0;
       count <= '0;
       word <= '0;
+      word_number <= 1'b1;
+      word_flags <= 1'b0;
+      word_crc <= 1'b0;
+      word_data <= 1'b0;
+      word_open <= 1'b1;
       number <= '0;
       flags <= '0;
       crc <= 16'hFFFF;
@@ -114,6 +122,11 @@ module command_link #(
         busy <= 1'b1;
         count <= '0;
         word <= '0;
+        word_number <= 1'b1;
+        word_flags <= 1'b0;
+        word_crc <= 1'b0;
+        word_data <= 1'b0;
+        word_open <= 1'b1;
         number <= launch ? launch_number : watchdog_number;
         flags <= {10'd0, launch ? frame_flags : watchdog_flags};
         crc <= 16'hFFFF;
@@ -129,10 +142,15 @@ module command_link #(
         if (command_read)
           command_index <= command_index + 7'd1;
 
-        if (count != 0 && lane != 2'd3 && word <= 7'(CRC_WORD)) begin
+        if (count != 0 && lane != 2'd3 && word_open) begin
           stage[lane] <= arriving;
           word <= word + 7'd1;
-          if (word < 7'(CRC_WORD))
+          word_number <= 1'b0;
+          word_flags <= word_number;
+          word_crc <= word == 7'(CRC_WORD - 1);
+          word_data <= word >= 7'd1 && word < 7'(CRC_WORD - 1);
+          word_open <= word < 7'(CRC_WORD);
+          if (!word_crc)
             crc <= crc_word(crc, arriving);
         end
       end else begin

@@ -17,8 +17,17 @@ module rx_control_sync (
     logic [3:0][6:0] held_trim;
     logic            alive, idle, launch;
 
+    // The trim compare is registered, because the trims come from the register
+    // file placed apart. They are quasi-static, and the compare of the cycle
+    // after a launch, still against the old held trims, meets a request that
+    // is not yet acknowledged.
+    logic trim_changed;
+
+    always_ff @(posedge clk_proc)
+        trim_changed <= trim != held_trim;
+
     assign idle   = request == acknowledge_proc;
-    assign launch = alive && idle && (!sent || trim != held_trim || realign_pending || realign);
+    assign launch = alive && idle && (!sent || trim_changed || realign_pending || realign);
 
     rx_bit_sync u_acknowledge (.clk(clk_proc), .rst(read_reset), .d(acknowledge), .q(acknowledge_proc));
 

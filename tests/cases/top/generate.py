@@ -1179,6 +1179,7 @@ class RegbusRun(Run):
         lines = self.net.power_up()
         quiet_us = self.definition.get("quiet_us", 30)
         pending = []
+        pulse_announced = False
         for step in steps:
             if step.action == "deliver":
                 frame = self.net.request_frame(regbus.from_bytes(step.datagram))
@@ -1201,6 +1202,15 @@ class RegbusRun(Run):
                 lines.append(f"  wait {quiet_us}")
             elif step.action == "wait_pulse":
                 lines.append("  wait 5")
+            elif step.action == "ethernet_pulse":
+                # An Ethernet reset requested by a packet of the case. The cases
+                # issue their pulses microseconds apart, inside one 10 ms PHY
+                # reset, so the link comes up once and one announcement follows
+                # the first of them.
+                announcement = self.net.reset_ethernet()
+                if not pulse_announced:
+                    lines += announcement
+                    pulse_announced = True
             elif step.action == "reset":
                 if step.detail:
                     raise SystemExit(f"{self.definition['name']}: a reset during a register access is not "

@@ -77,6 +77,14 @@ finished run, and no finished run had a hold violation.
 | `ff898ee` | yes | 2 | router1 at 552 arcs left after 1,617 s of routing, batches of 77 s, when this table was written | | | | |
 | `ff898ee` | yes | 3 | 98.36 | 106.78 | 133.78 | 122.90 | 40 min |
 | `ff898ee` | yes | 4 | 85.87 | 111.47 | 146.33 | 111.76 | 33 min |
+| `1c76843` | yes | 1 | 101.32 | 115.62 | 156.54 | 134.70 | 44 min |
+| `1c76843` | yes | 2 | stalled in router1 (141 arcs left, batches of 953 s), stopped at about 48 min | | | | |
+| `1c76843` | yes | 3 | 98.97 | 112.50 | 152.88 | 144.11 | 37 min |
+| `1c76843` | yes | 4 | 102.53 | 120.63 | 140.31 | 119.66 | 60 min |
+| `98780df` | yes | 1 | 106.30 | 116.62 | 144.22 | 152.79 | 44 min |
+| `98780df` | yes | 2 | 106.16 | 125.02 | 145.88 | 116.67 | 43 min |
+| `98780df` | yes | 3 | 107.85 | 105.02 | 136.00 | 112.36 | 64 min |
+| `98780df` | yes | 4 | 99.61 | 111.97 | 125.68 | 117.69 | 63 min |
 
 The processing clock is **not met**: one seed of `a527a04` met every clock,
 and no later netlist has. The head commit (`1c76843`) registers frame

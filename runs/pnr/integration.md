@@ -80,6 +80,53 @@ loss decision is registered in commit `1c76843`, which has not been placed
 and routed. The `ff898ee` seed 1 run also missed the RGMII transmit clock
 (118.64 MHz) on the transmit arbiter's grant into the payload fetch.
 
+## Runs of 1c76843 and of the reset copies
+
+`make pnr-seeds` with the floorplan, seeds 1 to 4 side by side, 2026-12-22.
+Frequencies in MHz; the runtime is nextpnr's whole run, placement included.
+
+| Netlist | Seed | proc 120 | pixel 80 | RGMII tx 125 | RGMII rx 125 | SDRAM 133.33 | Runtime | Worst processing path |
+|---|---|---|---|---|---|---|---|---|
+| `1c76843` | 1 | 101.32 | 115.62 | 156.54 | 173.28 | 134.70 | 2,632 s | `rst_proc` into frame control's falling-edge sampler, half a cycle, 4.93 ns with 4.25 ns on the `rst_proc` net |
+| `1c76843` | 2 | stalled | | | | | stopped at about 2,900 s | router1 at 141 arcs left, batches of 953 s |
+| `1c76843` | 3 | 98.97 | 112.50 | 152.88 | 177.71 | 144.11 | 2,249 s | packet tap nibbles through the word decode into the tap word, 10.10 ns, 8.27 routing |
+| `1c76843` | 4 | 102.53 | 120.63 | 140.31 | 170.21 | 119.66 | 3,574 s | reconstructor set state through the register file's write decision into its reference pointer, 9.75 ns, 7.74 routing |
+| `98780df` | 1 | 106.30 | 116.62 | 144.22 | 175.13 | 152.79 | 2,653 s | frame control's loss flag through the watchdog launch and the command link's OR into the command latch, 9.41 ns, 8.11 routing |
+| `98780df` | 2 | 106.16 | 125.02 | 145.88 | 172.44 | 116.67 | 2,603 s | bank 7's reset copy, merged by synthesis with the reconstructor's central copy, into the set control, 9.42 ns, 7.95 routing |
+| `98780df` | 3 | 107.85 | 105.02 | 136.00 | 184.30 | 112.36 | 3,818 s | as seed 1, 9.27 ns, 7.98 routing |
+| `98780df` | 4 | 99.61 | 111.97 | 125.68 | 184.13 | 117.69 | 3,757 s | as seed 1, 10.04 ns, 8.74 routing |
+
+Commit `98780df` (with `acebd06`) gives every processing unit its own
+registered copy of `rst_proc`: the single reset register had driven about
+2,900 reset pins across the die (its loads by unit, counted from the
+synthesized `1c76843` netlist with a one-off script that is not committed: 469 in the telemetry builder, 468 in the register file, 466
+in the reconstructor, 393 in the integrators, 309 in the builder, the rest
+spread) and was the most overused net of the router2 map. With the copies all
+four seeds routed with router1, the first netlist since `a527a04` to do so on
+every seed; one sample of four does not prove that the stalls are gone. The
+same commits register the register file's status inputs, the integrators'
+frame verdict, the result buffer's flags and the packet tap decode, which
+removed every worst path of the `1c76843` seeds; the processing clock rose to
+99.61 to 107.85 MHz.
+
+The SDRAM clock missed on three `98780df` seeds and on `1c76843` seed 4, always
+on the capture store's chain of advance conditions into the read enable of the
+FIFO's block RAM (6.5 to 8.9 ns, 2.7 ns of it the last route to the block
+RAM). Commit `2663c7e` makes the FIFO read ahead into a four-word buffer on a
+registered room flag, registers frame control's launch and watchdog launch,
+and keeps the central reset copies of the correlator, fit and reconstructor
+apart from their twins in the lanes and banks.
+
+```
+$ python3 tools/timing_summary.py build/top/seed2/report.json --lpf constraints/wfs.lpf   # 98780df
+clk_proc               120.00    106.16  FAIL
+clk_sdram              133.33    116.67  FAIL
+worst path of clk_proc:
+  9.42 ns, 1.48 logic and setup, 7.95 routing, 15 steps
+  from u_core.u_reconstructor.g_bank[7].u_bank.reset_TRELLIS_FF_Q
+  to   u_core.u_reconstructor.u_sets.in_flight_TRELLIS_FF_Q
+```
+
 The placement picture `placement.png` is of `4ec1cfb`, seed 4: the correlator
 (red) fills the middle and right, the calibration table (magenta) lines one
 block RAM row across the top third, and the Ethernet units (blue and cyan) sit
