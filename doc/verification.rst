@@ -524,7 +524,7 @@ Running
 =======
 
 ``make sim-ci`` builds the testbench, runs the self-tests of the models and
-the CI frame counts of every scenario, three at a time, the longest first by
+the CI frame counts of every scenario, four at a time (``TB_JOBS``), the longest first by
 the time limit that the generator gives each. ``make sim-full`` runs the
 full counts, ``make sim-plants`` the planted errors and ``make sim-coverage``
 the full counts with line coverage, reported for ``rtl/``. The build folder
@@ -540,18 +540,17 @@ and a name that matches nothing fails the run. Coverage below 90% fails
 Results
 =======
 
-The CI figures come from ``make sim-ci BUILD=build/tb`` of 22 December 2026,
-00:19 UTC, on the working tree of that time, with three scenarios at a time
-on a shared machine (load about 6 on 15 cores). Its 15 scenarios took 12 min
-59 s from the build to the closing line, of which the build took about 65 s.
-Thirteen passed, and ``n_network`` and ``s_capture_resets`` failed for the
-faults listed below. The 582-frame figures come from ``z_capture_582`` in
-``make sim-full BUILD=build/tb`` of 22 December 2026, 00:32 UTC, where it
-passed in 35 min 52 s (240.5 ms simulated). That run took 55 min 31 s for its
-33 scenarios. Twenty-six passed, and ``n_network`` and the six register
-protocol cases with an early Ethernet reset failed ``gratuitous_arp`` for the
-first fault below. Its latency over 773 frames of 17 runs lies between
-11,961.910 and 11,966.906 ns, a spread of 4.996 ns.
+The figures below come from ``make sim-full`` at commit ``98780df`` (run as
+``tb/top/run.py --full --jobs 4`` beside ``--plants --jobs 3``, 22 December
+2026, 03:50 to 04:39 UTC, on a machine shared with eight place and route
+runs). Its 33 scenarios took 48 min 43 s after the build, ``z_capture_582``
+46 min 31 s of it (240.5 ms simulated). Thirty-two passed, and
+``r_stale_status_after_reset`` failed for the fault listed below, fixed in
+``a5db53e``. The CI set of the same commit passed 15 of 15 in the clean-clone
+CI run. ``make sim-plants`` at ``98780df`` caught all 31 planted errors, each
+in a scenario whose other checks, apart from the ones listed beside the plant,
+passed; ``apply``, ``drop_count`` and ``ethernet_reset`` in ``n_network`` were
+caught with every other check of the scenario passing.
 
 ==========================================  ======================================  ==========================
 Figure                                      Value                                   Scenario
@@ -562,13 +561,12 @@ latency over a long run                     11,962.748 to 11,966.906 ns over 584
                                             frames, spread 4.158 ns
 capture rate at minimum blanking            317.3 MB/s over 582 frames, 211.3 ms,   ``z_capture_582``
                                             the camera's rate, no frame lost
-capture FIFO, true fill                     4 of 512 entries over 582 frames, 8     ``z_capture_582``,
-                                            of 512 in ``i_capture`` (CAP_FIFO_PEAK  ``i_capture``
-                                            2 and 6)
+capture FIFO, true fill                     4 of 512 entries over 582 frames and    ``z_capture_582``,
+                                            in ``i_capture``                        ``i_capture``
 refresh overhead                            1.09% of 211.3 ms of write stream,      ``z_capture_582``
                                             27,936 refreshes
 readout rate, UDP payload                   110.1 MB/s, frames 0, 291 and 581       ``z_capture_582``
-readout rate beside telemetry               108.2 and 108.8 MB/s                    ``l_telemetry_readout``
+readout rate beside telemetry               108.2 and 108.9 MB/s                    ``l_telemetry_readout``
 telemetry while a readout runs              5 frame packets inside 2 readouts,      ``l_telemetry_readout``
                                             each with its datagram, TLM_DROPPED 0
 telemetry datagram spacing                  361 to 365 us at minimum blanking,      ``l_telemetry_readout``
@@ -586,26 +584,35 @@ around each refresh are spaced more than the median spacing of the stream
 It counts a different quantity from the capture unit's figure, which is the
 share of cycles in which a refresh is due or tRFC runs. The true FIFO fill
 counts the entries written and not yet read, both taken where the pointers
-move. In ``i_capture`` it exceeds the 7 words of the sizing in "Capture path"
-by one, far inside the 512 entries.
+move. An earlier run (``make sim-full`` of 22 December 2026, 00:32 UTC) saw
+8 entries in ``i_capture``, one above the 7 words of the sizing in "Capture
+path", far inside the 512 entries.
 
-The failures of that CI run and their fixes:
+The failures of these runs and of the CI run before them, and their fixes:
 
-========================  ======================================================================
-Scenario and check        Failure and fix
-========================  ======================================================================
-``n_network``,            The announcement after configuration was offered while the MAC held
-``gratuitous_arp``        the PHY in reset, dropped, and offered again only after the stack's
-                          8.39 ms wait, at 16.8 ms, not when the link came up at 10.02 ms. The
-                          MAC now reports the link to the stack, which offers a dropped
-                          announcement again when the link comes up. ``make sim-ci
-                          TB_ONLY=n_network`` passed on 22 December 2026 after the change.
-``s_capture_resets``,     At the SDRAM reset the command pins changed 312 ps before a rising
-``sdram``                 edge of the SDRAM clock, inside the part's setup time, because the
-                          reset reached their I/O registers asynchronously. The pin registers
-                          now take the reset after two ``clk_sdram`` flops, and the scenario
-                          passes with no violation of the SDRAM model.
-========================  ======================================================================
+================================  ======================================================================
+Scenario and check                Failure and fix
+================================  ======================================================================
+``n_network``,                    The announcement after configuration was offered while the MAC held
+``gratuitous_arp``                the PHY in reset, dropped, and offered again only after the stack's
+                                  8.39 ms wait, at 16.8 ms, not when the link came up at 10.02 ms. The
+                                  MAC now reports the link to the stack, which offers a dropped
+                                  announcement again when the link comes up. ``make sim-ci
+                                  TB_ONLY=n_network`` passed on 22 December 2026 after the change.
+``r_stale_status_after_reset``,   The case's own packets request two Ethernet resets, and the image
+``network``                       announced its addresses when the link came up again, which the
+                                  scenario did not await: the generator awaited announcements only after
+                                  the reset steps of a case. The register case model now marks the
+                                  Ethernet pulses it issues, and the generator awaits one announcement
+                                  after the first pulse of a case, whose pulses fall inside one PHY
+                                  reset. The six register cases with an Ethernet reset passed against
+                                  the ``98780df`` testbench with the new generator.
+``s_capture_resets``,             At the SDRAM reset the command pins changed 312 ps before a rising
+``sdram``                         edge of the SDRAM clock, inside the part's setup time, because the
+                                  reset reached their I/O registers asynchronously. The pin registers
+                                  now take the reset after two ``clk_sdram`` flops, and the scenario
+                                  passes with no violation of the SDRAM model.
+================================  ======================================================================
 
 Open at the top level
 =====================

@@ -9,7 +9,8 @@ TB_HOST := tb/top/tb_main.cpp $(wildcard tb/top/*.h)
 TB_VERILATOR := verilator --cc --exe --build --timing --no-sched-zero-delay --timescale 1ps/1ps \
                 -DWFS_TB_HARNESS -DWFS_TESTBENCH --top-module wfs_tb_top -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j 3 \
                 -CFLAGS "-O2 -std=c++17" -O3
-TB_RUN := python3 tb/top/run.py --build $(TB_BUILD) --only "$(TB_ONLY)"
+TB_JOBS ?= 4
+TB_RUN := python3 tb/top/run.py --build $(TB_BUILD) --only "$(TB_ONLY)" --jobs $(TB_JOBS)
 
 $(TB_BUILD)/top/Vwfs_tb_top: $(TB_SOURCES) $(TB_HOST)
 	mkdir -p $(TB_BUILD)/top
