@@ -318,9 +318,20 @@ module frame_control #(
   // running on to the command latch. The condition itself restarts the
   // spacing count and clears packet_due, so the spacing is unchanged and the
   // condition cannot hold again in the cycle of the launch.
+  // The command link's busy flag is registered here as well, because the
+  // command link is placed apart; busy rises only after a launch, which
+  // clears packet_due for at least a microsecond, so the copy is never late
+  // where it counts, and a due packet waits one cycle longer after a packet.
   logic watchdog_fire;
+  logic link_busy_r;
 
-  assign watchdog_fire = camera_lost && packet_due && !launch_pending && !link_busy;
+  always_ff @(posedge clk_proc or posedge rst_proc)
+    if (rst_proc)
+      link_busy_r <= 1'b0;
+    else
+      link_busy_r <= link_busy;
+
+  assign watchdog_fire = camera_lost && packet_due && !launch_pending && !link_busy_r;
 
   always_ff @(posedge clk_proc or posedge rst_proc)
     if (rst_proc)
