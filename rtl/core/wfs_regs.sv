@@ -225,7 +225,6 @@ module wfs_regs #(
   logic known_q;
   logic read_only_q;
   logic [31:0] read_data_q;
-  logic value_ok_q;
   target_t target_q;
   logic [2:0] mask_index_q;
   logic gain_q;
@@ -400,14 +399,22 @@ module wfs_regs #(
 
   assign build_refused = ref_busy || build_busy_r || !build_range_ok || !build_enabled;
 
+  // The refusal is decided in the decode cycle and registered, so the execute
+  // cycle's write enables start at flip-flops. Every input is current there:
+  // the previous access executed at least three cycles earlier, the settle
+  // counters start the cycle after its swap or request, the pointer checks a
+  // cycle after its pointer write and the build checks two cycles after its
+  // REF_BUILD write.
+  logic refuse_q;
+
   always_comb begin
-    case (target_q)
+    case (target)
       T_MASK:         refuse = swap_busy;
       T_WATCHDOG, T_CAL_ADDR, T_REF_ADDR, T_REC_ADDR:
-                      refuse = !value_ok_q;
+                      refuse = !value_ok;
       T_CAL_DATA:     refuse = !cal_valid;
       T_REF_DATA:     refuse = ref_busy || build_busy_r || !ref_valid;
-      T_REF_CONTROL:  refuse = !value_ok_q || (wdata[0] && build_busy_r) || (wdata[1] && build_refused);
+      T_REF_CONTROL:  refuse = !value_ok || (wdata[0] && build_busy_r) || (wdata[1] && build_refused);
       T_REC_DATA:     refuse = swap_busy || !rec_valid;
       T_LOOP_CONTROL: refuse = wants_close && camera_lost_r;
       default:        refuse = 1'b0;
@@ -464,7 +471,7 @@ module wfs_regs #(
       known_q <= 1'b0;
       read_only_q <= 1'b0;
       read_data_q <= '0;
-      value_ok_q <= 1'b1;
+      refuse_q <= 1'b0;
       target_q <= T_NONE;
       mask_index_q <= '0;
       gain_q <= 1'b0;
@@ -500,7 +507,7 @@ module wfs_regs #(
           known_q <= known;
           read_only_q <= read_only;
           read_data_q <= read_value;
-          value_ok_q <= value_ok;
+          refuse_q <= refuse;
           target_q <= target;
           mask_index_q <= mask_index;
           gain_q <= in_gain;
@@ -534,7 +541,7 @@ module wfs_regs #(
             reg_rdata <= read_data_q;
           end else if (read_only_q) begin
             reg_error <= 1'b1;
-          end else if (refuse) begin
+          end else if (refuse_q) begin
             reg_error <= 1'b1;
             refused_here <= 1'b1;
           end else begin
