@@ -540,17 +540,16 @@ and a name that matches nothing fails the run. Coverage below 90% fails
 Results
 =======
 
-The figures below come from ``make sim-full`` at commit ``98780df`` (run as
-``tb/top/run.py --full --jobs 4`` beside ``--plants --jobs 3``, 22 December
-2026, 03:50 to 04:39 UTC, on a machine shared with eight place and route
-runs). Its 33 scenarios took 48 min 43 s after the build, ``z_capture_582``
-46 min 31 s of it (240.5 ms simulated). Thirty-two passed, and
-``r_stale_status_after_reset`` failed for the fault listed below, fixed in
-``a5db53e``. The CI set of the same commit passed 15 of 15 in the clean-clone
-CI run. ``make sim-plants`` at ``98780df`` caught all 31 planted errors, each
-in a scenario whose other checks, apart from the ones listed beside the plant,
-passed; ``apply``, ``drop_count`` and ``ethernet_reset`` in ``n_network`` were
-caught with every other check of the scenario passing.
+The figures below come from ``make sim-full`` at commit ``a5db53e`` (run as
+``tb/top/run.py --full --jobs 4`` beside ``--plants --jobs 2``, 22 December
+2026, 05:33 to 06:13 UTC, on a machine shared with eight place and route
+runs). All 33 scenarios passed, in 39 min 53 s after the build,
+``z_capture_582`` in 37 min 34 s of it (240.5 ms simulated). ``make
+sim-plants`` at the same commit caught all 31 planted errors. The run before
+it, at ``98780df``, passed 32 of 33, ``r_stale_status_after_reset`` failing
+for the fault listed below, and also caught 31 of 31 planted errors; in both,
+``apply``, ``drop_count`` and ``ethernet_reset`` in ``n_network`` were caught
+with every other check of the scenario passing.
 
 ==========================================  ======================================  ==========================
 Figure                                      Value                                   Scenario
@@ -561,7 +560,7 @@ latency over a long run                     11,962.748 to 11,966.906 ns over 584
                                             frames, spread 4.158 ns
 capture rate at minimum blanking            317.3 MB/s over 582 frames, 211.3 ms,   ``z_capture_582``
                                             the camera's rate, no frame lost
-capture FIFO, true fill                     4 of 512 entries over 582 frames and    ``z_capture_582``,
+capture FIFO, true fill                     4 of 512 entries over 582 frames, 8     ``z_capture_582``,
                                             in ``i_capture``                        ``i_capture``
 refresh overhead                            1.09% of 211.3 ms of write stream,      ``z_capture_582``
                                             27,936 refreshes
@@ -572,7 +571,7 @@ telemetry while a readout runs              5 frame packets inside 2 readouts,  
 telemetry datagram spacing                  361 to 365 us at minimum blanking,      ``l_telemetry_readout``
                                             496 to 502 us at 2,000 frames/s (2,000
                                             datagrams a second)
-register round trip at the pins             2.097 us (one access) to 67.364 us      ``l_telemetry_readout``
+register round trip at the pins             2.099 us (one access) to 75.772 us      ``l_telemetry_readout``
                                             (the longest packet of the setup)
 ==========================================  ======================================  ==========================
 
@@ -584,9 +583,10 @@ around each refresh are spaced more than the median spacing of the stream
 It counts a different quantity from the capture unit's figure, which is the
 share of cycles in which a refresh is due or tRFC runs. The true FIFO fill
 counts the entries written and not yet read, both taken where the pointers
-move. An earlier run (``make sim-full`` of 22 December 2026, 00:32 UTC) saw
-8 entries in ``i_capture``, one above the 7 words of the sizing in "Capture
-path", far inside the 512 entries.
+move; from ``2663c7e`` on the read pointer moves when the block RAM is read
+ahead, so the four words of the read-ahead buffer are not counted. In
+``i_capture`` the fill exceeds the 7 words of the sizing in "Capture path" by
+one, far inside the 512 entries.
 
 The failures of these runs and of the CI run before them, and their fixes:
 

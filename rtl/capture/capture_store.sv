@@ -96,8 +96,8 @@ module capture_store (
     // dropped, so that the read of the fifo does not depend on the entry. A
     // moves only into an empty B, so the controller's taken flag stays out of
     // this logic.
-    logic        held, entry_valid, advance, hold_advance, stall;
-    logic [35:0] held_entry;
+    logic        held, spare, entry_valid, advance, hold_advance, stall;
+    logic [35:0] held_entry, spare_entry;
 
     // entry sorted on its way in: sof, word or abort of the current generation
     logic        entry_sof, entry_word, entry_abort, entry_last, matched;
@@ -122,8 +122,10 @@ module capture_store (
     assign store_word    = take && space;
     assign stall         = entry_valid && !space;
     assign advance       = !entry_valid || !stall;
+    // The word after the FIFO waits in a register with a spare beside it, so
+    // the FIFO's take starts at the spare's flag and not at the entry's stall.
     assign hold_advance  = !held || advance;
-    assign fifo_take     = fifo_valid && hold_advance;
+    assign fifo_take     = fifo_valid && !spare;
     assign frame_end     = store_word && entry_word && entry_last && at_last;
     assign frame_broken  = store_word && entry_word && entry_last != at_last;
     assign rewind        = in_frame && ((entry_valid && accepting && (entry_abort || (entry_sof && space)))
@@ -173,6 +175,7 @@ module capture_store (
             accepting    <= 1'b0;
             generation   <= 1'b0;
             held         <= 1'b0;
+            spare        <= 1'b0;
             entry_valid  <= 1'b0;
             in_frame     <= 1'b0;
             a_count      <= '0;
@@ -203,12 +206,17 @@ module capture_store (
             end else if (acted)
                 number <= request_number;
 
-            if (hold_advance)
-                held <= fifo_valid;
+            if (hold_advance) begin
+                held  <= spare || fifo_take;
+                spare <= 1'b0;
+            end else if (fifo_take) begin
+                spare <= 1'b1;
+            end
             if (advance)
                 entry_valid <= held;
             if (!fifo_open) begin
                 held        <= 1'b0;
+                spare       <= 1'b0;
                 entry_valid <= 1'b0;
             end
 
@@ -267,8 +275,10 @@ module capture_store (
 
     // capture datapath
     always_ff @(posedge clk) begin
-        if (fifo_take)
-            held_entry <= fifo_data;
+        if (hold_advance)
+            held_entry <= spare ? spare_entry : fifo_data;
+        if (fifo_take && !hold_advance)
+            spare_entry <= fifo_data;
         if (held && advance) begin
             entry_sof   <= matched && held_entry[32] && !held_entry[34];
             entry_word  <= matched && !held_entry[32] && !held_entry[34];

@@ -85,6 +85,14 @@ finished run, and no finished run had a hold violation.
 | `98780df` | yes | 2 | 106.16 | 125.02 | 145.88 | 116.67 | 43 min |
 | `98780df` | yes | 3 | 107.85 | 105.02 | 136.00 | 112.36 | 64 min |
 | `98780df` | yes | 4 | 99.61 | 111.97 | 125.68 | 117.69 | 63 min |
+| `2663c7e` | yes | 1 | router1 at 96 arcs left, batches of 972 s, stopped at about 67 min | | | | |
+| `2663c7e` | yes | 2 | 113.51 | 126.07 | 146.54 | 136.15 | 52 min |
+| `2663c7e` | yes | 3 | 110.16 | 112.96 | 148.35 | 126.06 | 48 min |
+| `2663c7e` | yes | 4 | 112.96 | 118.09 | 148.46 | 149.25 | 33 min |
+| `a5db53e` | yes | 1 | 110.62 | 115.39 | 132.75 | 147.23 | 31 min |
+| `a5db53e` | yes | 2 | 106.06 | 122.77 | 144.05 | 144.86 | 36 min |
+| `a5db53e` | yes | 3 | 117.00 | 108.86 | 139.35 | 142.03 | 28 min |
+| `a5db53e` | yes | 4 | 111.56 | 103.21 | 141.10 | 136.87 | 29 min |
 
 The processing clock is **not met**: one seed of `a527a04` met every clock,
 and no later netlist has. The head commit (`1c76843`) registers frame
