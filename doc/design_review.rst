@@ -8,7 +8,7 @@ set of cases came from a later reading of the plan and the requirements, and
 more were found while the units were built and model-checked. Rows R22 to
 R34 come from a review of the host-side plan and R35 to R38 from a review of
 the correlator's input control, each by a pass that had only the requirements
-and the changed plan. Every case that
+and the changed plan. R40 to R42 were found by test and place-and-route runs. Every case that
 held is listed with the fix taken in the specification and the test or run
 that covers it. A row whose test does not exist yet says so.
 
@@ -300,3 +300,31 @@ register-bus cases are in ``tests/cases/regbus``.
        bits. The derived bound is 6.77 ns.
      - command link unit test of six toggle phases; scenario ``d_alignment``
        and the spread check of every top-level scenario
+   * - R40
+     - A unit's registered copy of its domain reset that only samples the
+       reset stays low until the first clock edge, so where the clock starts
+       after the reset the unit runs its first edge out of reset: the camera
+       serial line sent a byte and the register unit counted a processing
+       reset at power-up.
+     - high
+     - The copy (``reset_copy``) asserts with the domain reset at once and
+       releases one clock after it.
+     - every top-level CI scenario (``h_power_up`` first), which failed on
+       the serial byte and the status word before the fix
+   * - R41
+     - Synthesis merges identical registered reset copies, so the central
+       copies of the correlator and the reconstructor were driven from a
+       lane's and a bank's copy placed far away, and a long reset net came
+       back into the control logic.
+     - medium
+     - Every reset copy carries keep.
+     - no automated check; the loads of each copy were counted once on the
+       ``98780df`` netlist (``runs/pnr/integration.md``)
+   * - R42
+     - The top-level scenario generator awaited the gratuitous ARP only after
+       the reset steps of a register case, not after an Ethernet reset that a
+       packet of the case requests, so a correct announcement failed the run.
+     - low
+     - The register case model marks the Ethernet pulses it issues, and the
+       generator awaits one announcement after the first of them.
+     - ``r_stale_status_after_reset`` in ``make sim-full``

@@ -95,6 +95,14 @@ Frequencies in MHz; the runtime is nextpnr's whole run, placement included.
 | `98780df` | 2 | 106.16 | 125.02 | 145.88 | 172.44 | 116.67 | 2,603 s | bank 7's reset copy, merged by synthesis with the reconstructor's central copy, into the set control, 9.42 ns, 7.95 routing |
 | `98780df` | 3 | 107.85 | 105.02 | 136.00 | 184.30 | 112.36 | 3,818 s | as seed 1, 9.27 ns, 7.98 routing |
 | `98780df` | 4 | 99.61 | 111.97 | 125.68 | 184.13 | 117.69 | 3,757 s | as seed 1, 10.04 ns, 8.74 routing |
+| `2663c7e` | 1 | stalled | | | | | stopped at about 4,000 s | router1 at 96 arcs left, batches of 972 s |
+| `2663c7e` | 2 | 113.51 | 126.07 | 146.54 | 181.13 | 136.15 | 3,132 s | fit's slot phase into its lookup age, inside the fit, 8.81 ns, 7.23 routing |
+| `2663c7e` | 3 | 110.16 | 112.96 | 148.35 | 168.44 | 126.06 | 2,907 s | reconstructor set control's armed flag into its mask, inside the unit, 9.08 ns, 7.42 routing |
+| `2663c7e` | 4 | 112.96 | 118.09 | 148.46 | 162.26 | 149.25 | 1,978 s | frame control's loss flag into the watchdog condition, placed beside the command link for its busy flag, and back, 8.85 ns, 7.74 routing |
+| `a5db53e` | 1 | 110.62 | 115.39 | 132.75 | 172.68 | 147.23 | 1,837 s | register file's registered swap status through the refusal into the written registers' enables, 9.04 ns, 7.20 routing |
+| `a5db53e` | 2 | 106.06 | 122.77 | 144.05 | 167.34 | 144.86 | 2,158 s | as `2663c7e` seed 4, 9.43 ns, 8.31 routing |
+| `a5db53e` | 3 | 117.00 | 108.86 | 139.35 | 173.76 | 142.03 | 1,708 s | reconstructor state into its row counter, inside the unit, 8.55 ns, 6.60 routing |
+| `a5db53e` | 4 | 111.56 | 103.21 | 141.10 | 179.60 | 136.87 | 1,741 s | as seed 1, 8.96 ns, 7.13 routing |
 
 Commit `98780df` (with `acebd06`) gives every processing unit its own
 registered copy of `rst_proc`: the single reset register had driven about
@@ -126,6 +134,16 @@ worst path of clk_proc:
   from u_core.u_reconstructor.g_bank[7].u_bank.reset_TRELLIS_FF_Q
   to   u_core.u_reconstructor.u_sets.in_flight_TRELLIS_FF_Q
 ```
+
+Commit `2663c7e` removed the worst paths of `98780df`; its SDRAM clock met
+on two of three routed seeds, and seed 3 missed on the store's chain into the
+FIFO's take and room count (126.06 MHz, fixed in `f9dc3e3` with a spare
+register after the FIFO). Commit `a5db53e` (command link word kinds, trim
+compare) routed all four seeds in 28 to 36 minutes with every clock but the
+processing clock met: 106.06 to 117.00 MHz. Two of its worst paths lie inside
+units (the reconstructor), and two in the register file's refusal, decided in
+the decode cycle from `9c19e09`; `c9b21e2` registers the command link's busy
+flag in frame control.
 
 The placement picture `placement.png` is of `4ec1cfb`, seed 4: the correlator
 (red) fills the middle and right, the calibration table (magenta) lines one
