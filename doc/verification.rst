@@ -540,16 +540,18 @@ and a name that matches nothing fails the run. Coverage below 90% fails
 Results
 =======
 
-The figures below come from ``make sim-full`` at commit ``a5db53e`` (run as
-``tb/top/run.py --full --jobs 4`` beside ``--plants --jobs 2``, 22 December
-2026, 05:33 to 06:13 UTC, on a machine shared with eight place and route
-runs). All 33 scenarios passed, in 39 min 53 s after the build,
-``z_capture_582`` in 37 min 34 s of it (240.5 ms simulated). ``make
-sim-plants`` at the same commit caught all 31 planted errors. The run before
-it, at ``98780df``, passed 32 of 33, ``r_stale_status_after_reset`` failing
-for the fault listed below, and also caught 31 of 31 planted errors; in both,
-``apply``, ``drop_count`` and ``ethernet_reset`` in ``n_network`` were caught
-with every other check of the scenario passing.
+The figures below come from ``make sim-full`` at commit ``f9dc3e3`` (run as
+``tb/top/run.py --full --jobs 3`` beside ``--plants --jobs 2``, 22 December
+2026, 06:30 to 07:22 UTC, on a machine shared with eight place and route
+runs). All 33 scenarios passed, in 51 min 41 s after the build,
+``z_capture_582`` in 33 min 53 s of it (240.5 ms simulated). ``make
+sim-plants`` at the same commit caught all 31 planted errors. The runs at
+``a5db53e`` gave the same figures, apart from a true FIFO fill of 8 in
+``i_capture``, and also passed 33 of 33 and caught 31 of 31. The run at
+``98780df`` passed 32 of 33, ``r_stale_status_after_reset`` failing for the
+fault listed below. In every plant run, ``apply``, ``drop_count`` and
+``ethernet_reset`` in ``n_network`` were caught with every other check of the
+scenario passing.
 
 ==========================================  ======================================  ==========================
 Figure                                      Value                                   Scenario
@@ -560,7 +562,7 @@ latency over a long run                     11,962.748 to 11,966.906 ns over 584
                                             frames, spread 4.158 ns
 capture rate at minimum blanking            317.3 MB/s over 582 frames, 211.3 ms,   ``z_capture_582``
                                             the camera's rate, no frame lost
-capture FIFO, true fill                     4 of 512 entries over 582 frames, 8     ``z_capture_582``,
+capture FIFO, true fill                     4 of 512 entries over 582 frames, 7     ``z_capture_582``,
                                             in ``i_capture``                        ``i_capture``
 refresh overhead                            1.09% of 211.3 ms of write stream,      ``z_capture_582``
                                             27,936 refreshes
@@ -585,8 +587,9 @@ share of cycles in which a refresh is due or tRFC runs. The true FIFO fill
 counts the entries written and not yet read, both taken where the pointers
 move; from ``2663c7e`` on the read pointer moves when the block RAM is read
 ahead, so the four words of the read-ahead buffer are not counted. In
-``i_capture`` the fill exceeds the 7 words of the sizing in "Capture path" by
-one, far inside the 512 entries.
+``i_capture`` the fill reached the 7 words of the sizing in "Capture path" at
+``f9dc3e3`` and exceeded it by one at ``a5db53e`` and in earlier runs, far
+inside the 512 entries.
 
 The failures of these runs and of the CI run before them, and their fixes:
 

@@ -24,7 +24,9 @@ The test command is
 
     make ci
 
-which `.ci/run` runs step by step after installing what it needs. It lints all
+which `.ci/run` runs step by step after installing what it needs, with the
+synthesis beside the simulation steps, the unit benches four at a time and the
+top-level scenarios four at a time. It lints all
 RTL with `verilator --lint-only -Wall`, parses the documents, checks the
 constraints against the specification's clock table and the pin plan, runs
 the model tests (pytest), the unit testbenches, the top-level testbench
@@ -40,6 +42,8 @@ Full-size runs are outside CI:
 | `make pnr` | place and route on the committed seed, with the timing summary and the bank check |
 | `make pnr-seeds` | the committed seed and three others side by side, each stopped after 4,500 s |
 | `make ooc-units` | every processing-domain unit placed and routed alone at 160 MHz, with the logic depth report |
+| `make crossings` | the deepest path between each pair of unit instances of the synthesized image (fails above three levels) |
+| `make sim-plants` | the planted errors of the top-level testbench |
 | `make utilization` | utilization per unit against the requirements' estimates |
 | `make bitstream` | `ecppack` of the routed design |
 | `make sim-full` | every top-level scenario at full length, the 582-frame capture included |
@@ -101,40 +105,41 @@ not been placed and routed.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Latency, last pixel to last command bit | at most 25 us | 11.967 us maximum (11,966.879 ns) | `make sim-ci` in the clean-clone CI runs at `cf9629d` and at `1c76843` (the same figures), 73 frames of 11 scenarios |
-| Latency spread | at most one 120 MHz cycle, 8.33 ns | 4.238 ns measured; derived bound 6.77 ns | the same run; bound in the specification, "Command launch" |
-| Slopes, commands and telemetry against the model | bit exact | 15 of 15 scenarios pass | the same run |
+| Latency, last pixel to last command bit | at most 25 us | 11.967 us maximum (11,966.879 ns); 11.967 us (11,966.906 ns) over 773 frames of the full set | `make sim-ci` in the clean-clone CI run at `f9dc3e3`, 73 frames of 11 scenarios; `make sim-full` at `f9dc3e3` |
+| Latency spread | at most one 120 MHz cycle, 8.33 ns | 4.238 ns measured (4.996 ns over the full set); derived bound 6.77 ns | the same runs; bound in the specification, "Command launch" |
+| Slopes, commands and telemetry against the model | bit exact | 15 of 15 CI scenarios pass; 33 of 33 full scenarios pass | the same runs |
 | Processing units alone | 160 MHz | all but the correlator (124.58 and 120.13 MHz) and the reconstructor (153.44 and 154.61 MHz) | `runs/timing/README.md`, `make ooc-units` at `23d2830` |
 | Units of the other domains alone | a third above their clocks | all pass, the MAC, stack and register unit together 158.96 MHz against 166 | `runs/timing/other_domains.md` |
 | Logic depth, processing domain | 8 levels | 8 levels at most (correlator 11 before) | `runs/timing/README.md` |
-| Capture at minimum blanking | the camera's rate | 317.3 MB/s over 582 frames, worst FIFO fill 4 of 512 (8 in `i_capture`), refresh overhead 1.09% | `make sim-full`, 2026-12-22 00:32, tree before `cf9629d`, `z_capture_582` |
-| Readout rate | what telemetry leaves | 110.1 MB/s of UDP payload, 108.2 to 108.8 MB/s beside telemetry | the same run and `l_telemetry_readout` |
-| Telemetry | one datagram per frame at 2,000 frames/s, none dropped during a readout | every frame packet compared with the model, 5 frames inside 2 readouts, TLM_DROPPED 0, spacing 496 to 502 us at 2,000 frames/s | `make sim-ci`, `l_telemetry_readout` |
-| Register round trip at the pins | none set | 2.097 us for one access, 67.364 us for the longest setup packet | the same |
+| Paths between units | at most 3 levels (`make crossings`) | not met: 82 to 91 pairs above 3, deepest 8 to 9 levels; the worst paths of the full-device runs fell to 5 to 6 levels | `runs/timing/crossings.md`, netlists `1c76843` to `a5db53e` |
+| Capture at minimum blanking | the camera's rate | 317.3 MB/s over 582 frames, worst FIFO fill 4 of 512 (7 in `i_capture`), refresh overhead 1.09% | `make sim-full` at `f9dc3e3`, `z_capture_582` |
+| Readout rate | what telemetry leaves | 110.1 MB/s of UDP payload, 108.2 to 108.9 MB/s beside telemetry | the same run and `l_telemetry_readout` |
+| Telemetry | one datagram per frame at 2,000 frames/s, none dropped during a readout | every frame packet compared with the model, 5 frames inside 2 readouts, TLM_DROPPED 0, spacing 496 to 502 us at 2,000 frames/s | `make sim-full` at `f9dc3e3`, `l_telemetry_readout` |
+| Register round trip at the pins | none set | 2.099 us for one access, 75.772 us for the longest setup packet | the same |
 | Register protocol models | no error, no deadlock | 725,898 and 1,935,836 states, 54 s and 65 s | `make model`, 2026-12-21, `runs/murphi` |
-| Model tests | every rule of the specification | 426 pass | `make test-model` at `f785708` |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | at `cf9629d`: 1,857 s on a machine shared with eight place and route runs, 7 of 8 steps passed, test-units failed on the reference builder's core bench (fixed in `3a37966`). At `1c76843`: lint, docs, test-model, test-units and sim-ci (15 of 15) passed in 28 minutes on the same shared machine, and synth, pack and plant-check were still running at the stop | `.ci/run`, 2026-12-22 |
-| Planted faults | every one caught | 6 of 6 caught | the same CI run; `make sim-plants` 29 of 30 before the fix of the missed one |
+| Model tests | every rule of the specification | 426 pass | `make test-model` in the CI run at `f9dc3e3` |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 8 of 8 steps passed in 1,093 s (18.2 min) at `f9dc3e3` on a machine shared with eight place and route runs and two simulations (load about 15 on 15 cores): test-units 345 s, sim-ci 527 s, synth 465 s beside them, plant-check 189 s. At `2663c7e` 1,585 s and at `98780df` 2,575 s before the unit benches, scenarios and plants ran side by side | `.ci/run`, 2026-12-22 |
+| Planted faults | every one caught | 6 of 6 in CI; 31 of 31 in `make sim-plants` | the CI run at `f9dc3e3`; `make sim-plants` at `f9dc3e3`, `a5db53e` and `98780df` |
 | Slope noise, 1,000 e- a pixel, 10 e- read | none set | 0.126 px RMS | `runs/slope_noise` |
 
 Utilization per unit from `make utilization` (synthesis with the unit
-boundaries kept, 2026-12-22, at `a527a04`), against the requirements'
+boundaries kept, 2026-12-22, at `f9dc3e3`), against the requirements'
 estimates. LUTs count a CCU2C as 2 and a distributed RAM as 6 LUT4 positions.
 
 | Unit | LUTs | Estimate | FFs | Block RAM | Estimate | Multipliers | Estimate |
 |---|---|---|---|---|---|---|---|
-| Camera Link receiver, dark/flat | 1,556 | 2,500 | 2,167 | 59 | 62 | 2 | 2 |
+| Camera Link receiver, dark/flat | 1,560 | 2,500 | 2,168 | 59 | 62 | 2 | 2 |
 | Correlator lanes (12) | 21,787 | 31,200 | 25,752 | 24 | 24 | 72 | 72 |
-| Correlator control | 1,586 | | 2,407 | 1 | | 0 | |
+| Correlator control | 1,584 | | 2,408 | 1 | | 0 | |
 | Subpixel fit, slope scaling | 1,902 | 1,800 | 1,800 | 0 | 0 | 1 | 4 |
-| Reference builder | 693 | 1,500 | 545 | 2 | 2 | 0 | 0 |
-| Reconstructor | 4,107 | 2,500 | 5,198 | 48 | 48 | 8 | 8 |
-| Integrators, command link, frame control | 1,049 | 1,500 | 1,181 | 2 | 1 | 3 | 2 |
-| Register file, demultiplexer, camera control | 1,567 | | 817 | 0 | | 0 | |
-| MAC, UDP/IP, register protocol | 7,149 | 6,000 | 6,491 | 11 | 8 | 0 | 0 |
-| SDRAM controller, capture, readout | 1,598 | 2,700 | 2,188 | 3 | 6 | 0 | 0 |
-| Top level, resets, core glue | 544 | | 904 | 0 | | 0 | |
-| Image | 43,538 | 49,700 | 49,450 | 150 | 151 | 86 | 88 |
+| Reference builder | 678 | 1,500 | 545 | 2 | 2 | 0 | 0 |
+| Reconstructor | 4,107 | 2,500 | 5,199 | 48 | 48 | 8 | 8 |
+| Integrators, command link, frame control | 1,061 | 1,500 | 1,191 | 2 | 1 | 3 | 2 |
+| Register file, demultiplexer, camera control | 1,563 | | 1,071 | 0 | | 0 | |
+| MAC, UDP/IP, register protocol | 7,149 | 6,000 | 6,492 | 11 | 8 | 0 | 0 |
+| SDRAM controller, capture, readout | 1,691 | 2,700 | 2,236 | 3 | 6 | 0 | 0 |
+| Top level, resets, core glue | 759 | | 550 | 0 | | 0 | |
+| Image | 43,841 | 49,700 | 49,412 | 150 | 151 | 86 | 88 |
 
 After place and route (`a527a04`, seed 2, `runs/pnr/integration.md`) the image takes 46,025
 TRELLIS_COMB of 83,640 (55%), 49,173 flip-flops (58%), 150 DP16KD of 208, 86
