@@ -103,6 +103,14 @@ Frequencies in MHz; the runtime is nextpnr's whole run, placement included.
 | `a5db53e` | 2 | 106.06 | 122.77 | 144.05 | 167.34 | 144.86 | 2,158 s | as `2663c7e` seed 4, 9.43 ns, 8.31 routing |
 | `a5db53e` | 3 | 117.00 | 108.86 | 139.35 | 173.76 | 142.03 | 1,708 s | reconstructor state into its row counter, inside the unit, 8.55 ns, 6.60 routing |
 | `a5db53e` | 4 | 111.56 | 103.21 | 141.10 | 179.60 | 136.87 | 1,741 s | as seed 1, 8.96 ns, 7.13 routing |
+| `9c19e09` | 1 | 103.10 | 115.05 | 143.62 | 170.91 | 166.33 | 2,899 s | reconstructor set control's armed flag into its mask, inside the unit, 9.70 ns, 8.04 routing |
+| `9c19e09` | 2 | 99.55 | 107.91 | 146.99 | 187.51 | 141.38 | 2,866 s | as seed 1, 10.04 ns, 8.39 routing |
+| `9c19e09` | 3 | 111.59 | 108.78 | 142.05 | 157.06 | 152.67 | 3,648 s | register file address into the integrators' table read, 8.96 ns, 7.13 routing |
+| `9c19e09` | 4 | 112.91 | 116.62 | 137.74 | 175.56 | 159.16 | 2,301 s | set control's draining flag into its mask, 8.86 ns, 7.20 routing |
+| `f9dc3e3` | 1 | stalled | | | | | stopped at about 6,000 s with the machine's other runs | router1 at 374 arcs left |
+| `f9dc3e3` | 2 | stalled | | | | | stopped at about 6,000 s | router1 at 96 arcs left, batches of 1,307 s |
+| `f9dc3e3` | 3 | 111.41 | 104.37 | 127.34 | 170.42 | 143.72 | 3,073 s | set control's armed flag into its mask, 8.98 ns, 7.32 routing |
+| `f9dc3e3` | 4 | 117.26 | 101.82 | **118.05** | 169.46 | **122.73** | 3,581 s | as seed 3, 8.53 ns, 6.87 routing |
 
 Commit `98780df` (with `acebd06`) gives every processing unit its own
 registered copy of `rst_proc`: the single reset register had driven about
@@ -145,7 +153,22 @@ units (the reconstructor), and two in the register file's refusal, decided in
 the decode cycle from `9c19e09`; `c9b21e2` registers the command link's busy
 flag in frame control.
 
-The placement picture `placement.png` is of `4ec1cfb`, seed 4: the correlator
+At `9c19e09` and `f9dc3e3` (the head's netlist) the worst processing path of
+five of the six routed seeds lies inside the reconstructor's set control: its
+armed and draining flags through the mask acceptance into the 288 mask
+registers, 17 steps with 6.9 to 8.4 ns of routing, the set control spread
+beside the eight banks. The best figure of the head netlist is 117.26 MHz
+(seed 4), where the RGMII transmit clock (118.05 MHz) and the SDRAM clock
+(122.73 MHz) missed as well; two of its seeds stalled in router1 on a machine
+running eight place and route runs and two simulations at once. The timeout
+of 4,500 s was not reached by those two because the runs were stopped by hand
+with the others at the end of the session. The next fix is to register the
+set control's mask acceptance (`recon_sets.sv`) and to find the RGMII and
+SDRAM paths of seed 4.
+
+The placement picture `placement.png` is of `f9dc3e3`, seed 4 (the
+correlator in red fills the middle and right, the Ethernet units the bottom
+left). The picture before it was of `4ec1cfb`, seed 4: the correlator
 (red) fills the middle and right, the calibration table (magenta) lines one
 block RAM row across the top third, and the Ethernet units (blue and cyan) sit
 at the bottom left.
