@@ -163,11 +163,14 @@ swap taking effect                               ``enabled_count`` follows at t 
 ===============================================  ===================================
 
 A request is refused when the idle mask enables more than 112 subapertures or
-when a swap is already pending. A mask word is counted three cycles after it is
-written, and a request that arrives in those three cycles is held until the
-count is known. Repeated requests while it is held count as one. The register bus
-cannot write a mask word and request a swap within three cycles, so in service a
-request is always evaluated in the cycle it arrives.
+when a swap is already pending. An accepted mask word is stored one cycle
+after it is written, from a register with one write enable per set and word,
+so that the swap state does not drive the 288 mask registers in the same
+cycle. It is counted three cycles after it is stored, and a request that
+arrives in those four cycles is held until the count is known. Repeated
+requests while it is held count as one. The register bus cannot write a mask
+word and request a swap within four cycles, so in service a request is always
+evaluated in the cycle it arrives.
 
 A write is refused when a swap is pending, when it comes in the same cycle as
 an accepted request, when ``coef_addr`` is 21,504 or more, or when

@@ -47,15 +47,16 @@ module recon_sets (
   assign swap_pending = armed || draining;
 
   // enabled counts, per 16 mask bits, per half set and per set
-  // a swap request waits while a mask write is still being counted, which
-  // takes three cycles, so the checked count is always the written mask's.
+  // a swap request waits while a mask write is still being stored and
+  // counted, which takes four cycles, so the checked count is always the
+  // written mask's.
   // The count starts from the stored mask word, not from the register file's
   // write data, because the register file is placed far away.
   logic [1:0][8:0][4:0] half_count;
   logic [1:0][1:0][6:0] partial_count;
   logic [1:0][7:0]      set_count;
   logic [1:0]           over_limit;
-  logic [2:0]           counting;
+  logic [3:0]           counting;
   logic                 request_held;
   logic                 request;
 
@@ -84,7 +85,7 @@ module recon_sets (
     end else begin
       swap_refused  <= request && !swap_accept;
       request_held  <= (swap_request || request_held) && |counting;
-      counting      <= {counting[1:0], mask_accept};
+      counting      <= {counting[2:0], mask_accept};
       write_refused <= (coef_write && !coef_accept) || (mask_write && !mask_accept);
 
       if (swap_accept)
@@ -111,7 +112,27 @@ module recon_sets (
   end
 
   // masks
+  // An accepted mask write is stored one cycle later from registers, with
+  // one write enable per set and word, so that the swap state does not reach
+  // the 288 mask registers in one cycle. The idle set cannot change in that
+  // cycle: a swap is armed only by a request accepted in a cycle that refuses
+  // the write, so the set chosen at acceptance is still the idle set when the
+  // word is stored.
+  logic [1:0][4:0]   mask_store;
+  logic [31:0]       mask_store_data;
   logic [1:0][143:0] mask;
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc)
+      mask_store <= '0;
+    else
+      for (int set = 0; set < 2; set++)
+        for (int word = 0; word < 5; word++)
+          mask_store[set][word] <= mask_accept && active_set != 1'(set) && mask_word == 3'(word);
+  end
+
+  always_ff @(posedge clk_proc)
+    mask_store_data <= mask_data;
 
   for (genvar set = 0; set < 2; set++) begin : g_set
     for (genvar word = 0; word < 5; word++) begin : g_word
@@ -120,11 +141,19 @@ module recon_sets (
       always_ff @(posedge clk_proc) begin
         if (rst_proc)
           mask[set][32 * word +: WIDTH] <= '0;
-        else if (mask_accept && active_set != 1'(set) && mask_word == 3'(word))
-          mask[set][32 * word +: WIDTH] <= mask_data[WIDTH-1:0];
+        else if (mask_store[set][word])
+          mask[set][32 * word +: WIDTH] <= mask_store_data[WIDTH-1:0];
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // the set chosen when a mask write is accepted is still idle when it is stored
+  always_ff @(posedge clk_proc)
+    if (!rst_proc && |mask_store)
+      assert (mask_store[active_set] == '0)
+        else $error("recon_sets: mask word stored into the active set");
+`endif
 
   // the sum is split over the three cycles so that no step adds more than
   // sixteen bits or five counts

@@ -23,7 +23,7 @@ class SetControl:
 
     state() gives what the ports show during a cycle; clock() takes that
     cycle's inputs and moves to the next cycle. A swap request is held while
-    an accepted mask write of the last three cycles is being counted.
+    an accepted mask write of the last four cycles is being stored and counted.
     """
 
     def __init__(self):
@@ -44,7 +44,8 @@ class SetControl:
         self.swap_refused = 0
         self.write_refused = 0
         self.held = False
-        self.counting = [False, False, False]
+        self.counting = [False, False, False, False]
+        self.store = None
 
     def next_set(self):
         return self.active ^ self.armed
@@ -79,10 +80,14 @@ class SetControl:
                 write_refused = 1
             else:
                 mask_accepted = True
-                width = 16 if word == 4 else 32
-                field = ((1 << width) - 1) << (32 * word)
-                self.masks[idle] = (self.masks[idle] & ~field) | ((data << (32 * word)) & field)
-        self.counting = [mask_accepted] + self.counting[:2]
+        # an accepted mask word is stored one cycle after it is written
+        if self.store is not None:
+            store_set, store_word, store_data = self.store
+            width = 16 if store_word == 4 else 32
+            field = ((1 << width) - 1) << (32 * store_word)
+            self.masks[store_set] = (self.masks[store_set] & ~field) | ((store_data << (32 * store_word)) & field)
+        self.store = (idle, mask[0], mask[1]) if mask_accepted else None
+        self.counting = [mask_accepted] + self.counting[:3]
         if coef is not None or mask is not None:
             if write_refused:
                 self.refused_writes += (coef is not None) + (mask is not None)

@@ -152,7 +152,8 @@ def build(seed):
     # back to 113 and a request in the next cycle, which waits for the count
     sc.event(t + 8, "mask", word, full_word)
     sc.event(t + 9, "swap")
-    sc.event(t + 12, "mask", word, full_word & ~(1 << (low % 32)))
+    # the request is decided in t + 13, four cycles after the write is taken
+    sc.event(t + 13, "mask", word, full_word & ~(1 << (low % 32)))
 
     # a request in the same cycle as a frame start waits for the next start,
     # and writes are refused while it is armed and while the old set drains
