@@ -97,11 +97,23 @@ finished run, and no finished run had a hold violation.
 | `a5db53e` | yes | 2 | 106.06 | 122.77 | 144.05 | 144.86 | 36 min |
 | `a5db53e` | yes | 3 | 117.00 | 108.86 | 139.35 | 142.03 | 28 min |
 | `a5db53e` | yes | 4 | 111.56 | 103.21 | 141.10 | 136.87 | 29 min |
+| `9c19e09` | yes | 1 | 103.10 | 115.05 | 143.62 | 166.33 | 48 min |
+| `9c19e09` | yes | 2 | 99.55 | 107.91 | 146.99 | 141.38 | 48 min |
+| `9c19e09` | yes | 3 | 111.59 | 108.78 | 142.05 | 152.67 | 61 min |
+| `9c19e09` | yes | 4 | 112.91 | 116.62 | 137.74 | 159.16 | 38 min |
+| `f9dc3e3` | yes | 1 | router1 at 374 arcs left, stopped at about 100 min | | | | |
+| `f9dc3e3` | yes | 2 | router1 at 96 arcs left, batches of 1,307 s, stopped at about 100 min | | | | |
+| `f9dc3e3` | yes | 3 | 111.41 | 104.37 | 127.34 | 143.72 | 51 min |
+| `f9dc3e3` | yes | 4 | 117.26 | 101.82 | **118.05** | **122.73** | 60 min |
 
 The processing clock is **not met**: one seed of `a527a04` met every clock,
-and no later netlist has. The head commit (`1c76843`) registers frame
-control's loss decisions, the worst path of three seeds of `4ec1cfb`, and has
-not been placed and routed.
+and no later netlist has. The best processing figure since then is 117.26 MHz
+(`f9dc3e3`, seed 4), on which the RGMII transmit and SDRAM clocks missed as
+well. The worst processing path of five of the six routed seeds of `9c19e09`
+and `f9dc3e3` lies inside the reconstructor's set control (its swap state
+through the mask acceptance into the 288 mask registers); commit `77b1113`
+stores an accepted mask word one cycle later from registers, and its
+full-device run is recorded in `runs/pnr/integration.md` when it has finished.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
@@ -150,14 +162,16 @@ MULT18X18D of 156, 4 EHXPLLL of 4, 8 global buffers and 93 pins.
 1. The processing clock misses 120 MHz on the full device. Commit `a527a04`
    met every clock on seed 2 (121.76 MHz, no hold violation), but the same
    netlist reached 98.36 and 113.82 MHz on seeds 1 and 4 and stalled on
-   seed 3, and every later netlist has missed it on every seed (96.95 to
-   113.53 MHz, `runs/pnr/integration.md`). Each unit of the processing domain
+   seed 3, and every later netlist has missed it on every seed (85.87 to
+   117.26 MHz, `runs/pnr/integration.md`). Each unit of the processing domain
    is within eight logic levels, and all but the correlator and the
-   reconstructor meet 160 MHz alone. The limiting paths now run between units
+   reconstructor meet 160 MHz alone. The limiting paths ran between units
    (fit and correlator, register file and correlator, capture registers and
    the demultiplexer, frame control and the integrators, the packet tap)
-   through 15 to 31 cells with 6 to 9 ns of routing, and each fix moved the
-   worst path to another pair of units. The cause is routing distance on a
+   through 15 to 31 cells with 6 to 9 ns of routing until `a5db53e`; at
+   `9c19e09` and `f9dc3e3` they lie mostly inside the reconstructor's set
+   control (17 steps, 6.9 to 8.4 ns of routing), which `77b1113` registers.
+   Each fix moved the worst path elsewhere. The cause is routing distance on a
    device whose middle the correlator fills (49,000 flip-flops, 58%). The
    attempts are recorded in `runs/pnr/closure.md` (flow options, registers on
    the reported paths, lane regions), `runs/timing/README.md` (every unit
@@ -169,19 +183,23 @@ MULT18X18D of 156, 4 EHXPLLL of 4, 8 global buffers and 93 pins.
    The floorplan that fixes the lanes' hard blocks and the calibration
    table's block RAMs routed ten runs (router1 788 to 2,353 s), but `4ec1cfb`
    seed 1 stalled with it too (14,099 arcs left after 1,859 s of routing),
-   and it does not improve the timing. A router2 congestion map put the
-   overuse on the lanes and, out of proportion, on the calibration table. A
-   stalled seed is stopped after 4,500 s and counts as failed, so a netlist
-   that routes on some seeds only cannot be released.
+   and it does not improve the timing. Since then `ff898ee` seed 2,
+   `1c76843` seed 2, `2663c7e` seed 1 and `f9dc3e3` seeds 1 and 2 stalled
+   with 96 to 552 arcs left, while `98780df`, `a5db53e` and `9c19e09` routed
+   on all four seeds. A router2 congestion map put the overuse on the lanes
+   and, out of proportion, on the calibration table. A stalled seed is stopped
+   after 4,500 s and counts as failed, so a netlist that routes on some seeds
+   only cannot be released. The cause of the stalls at a few hundred arcs has
+   not been found.
 3. The correlator alone reaches 124.58 and 120.13 MHz against 160 MHz on two
    seeds: about a thousand endpoints miss, spread over its 28,000 flip-flops,
    with no single path to fix. The reconstructor alone reaches 153.44 and
    154.61 MHz, limited by block RAM outputs without their output register
    (the synthesis front end refuses REGMODE on an inferred DP16KD).
-4. The last changes (a second register on the packet tap, the gratuitous ARP
-   sent when the link comes up, the result buffer's bench file list) have
-   their full-device run in progress; the figures above name the commits they
-   come from.
+4. The paths between units do not meet the bound of three logic levels that
+   `make crossings` checks (82 to 91 pairs above it, deepest 8 to 9 levels,
+   `runs/timing/crossings.md`); the routed worst paths between units fell to
+   5 to 6 levels.
 5. The SDRAM read and command margins at the assumed worst corners are 0.29
    and 0.31 ns, with the PLL phase error between CLKOS and CLKOP and the skew
    between their global networks not in the budget. The SDRAM timing figures
@@ -209,15 +227,18 @@ MULT18X18D of 156, 4 EHXPLLL of 4, 8 global buffers and 93 pins.
     that arrives while the first is passed on is dropped and counted in
     NET_DROP_BUSY. The host retries it.
 12. Network units together (MAC, stack, register unit) reach 158.96 MHz out of
-    context against 166 MHz; they pass in every full-device run (123 to 148
-    MHz against 125 MHz).
-13. The capture FIFO's true fill reached 8 entries in `i_capture`, one above
-    the 7 derived in the capture chapter, far inside its 512.
-14. Not yet run on the final commit: `make sim-full`, `make sim-coverage`
-    (line coverage), `make sim-plants`. The last `sim-full` (2026-12-22,
-    00:32, before the link-up announcement) passed 26 of 33 scenarios, the
-    other 7 failing only the gratuitous ARP after configuration that has
-    since been fixed.
+    context against 166 MHz. The RGMII transmit clock missed 125 MHz on two
+    full-device runs (`ff898ee` seed 1, 118.64 MHz; `f9dc3e3` seed 4,
+    118.05 MHz) and passed on the others. The SDRAM clock missed 133.33 MHz on
+    eleven of the routed seeds since `a527a04` (108.35 to 131.82 MHz), last on
+    `f9dc3e3` seed 4 (122.73 MHz). The limiting paths of these two seeds were
+    not read before their machine was replaced.
+13. The capture FIFO's true fill reached 7 entries in `i_capture` at
+    `f9dc3e3`, the 7 derived in the capture chapter, far inside its 512.
+14. `make sim-full` (33 of 33) and `make sim-plants` (31 of 31) ran at
+    `f9dc3e3`, not at `77b1113`, which changes the reconstructor's set
+    control; its unit bench and the CI run cover that change. `make
+    sim-coverage` (line coverage) has not been run.
 15. Release runs not done: bitstream, gate-level smoke test of the netlist, a
     four-state run of the whole top level, and a tool that compares the
     routed delay of every clock crossing with its bound.
