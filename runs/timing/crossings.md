@@ -20,6 +20,7 @@ synthesized by `make synth` of its commit on 2026-12-22.
 | `98780df` | 324 | 9.00 | 83 | 22 |
 | `2663c7e` | 330 | 8.00 | 82 | 22 |
 | `a5db53e` | 327 | 9.00 | 88 | 25 |
+| `77b1113` | 320 | 8.00 | 81 | not counted |
 
 More pairs are joined from `98780df` on because every reset copy and the new
 slice count as units of their own. The counts move with each synthesis by a
