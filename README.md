@@ -117,7 +117,7 @@ full-device run is recorded in `runs/pnr/integration.md` when it has finished.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Latency, last pixel to last command bit | at most 25 us | 11.967 us maximum (11,966.879 ns); 11.967 us (11,966.906 ns) over 773 frames of the full set | `make sim-ci` in the clean-clone CI run at `f9dc3e3`, 73 frames of 11 scenarios; `make sim-full` at `f9dc3e3` |
+| Latency, last pixel to last command bit | at most 25 us | 11.967 us maximum (11,966.879 ns); 11.967 us (11,966.906 ns) over 773 frames of the full set | `make sim-ci` in the clean-clone CI runs at `f9dc3e3` and `77b1113` (the same figures), 73 frames of 11 scenarios; `make sim-full` at `f9dc3e3` |
 | Latency spread | at most one 120 MHz cycle, 8.33 ns | 4.238 ns measured (4.996 ns over the full set); derived bound 6.77 ns | the same runs; bound in the specification, "Command launch" |
 | Slopes, commands and telemetry against the model | bit exact | 15 of 15 CI scenarios pass; 33 of 33 full scenarios pass | the same runs |
 | Processing units alone | 160 MHz | all but the correlator (124.58 and 120.13 MHz) and the reconstructor (153.44 and 154.61 MHz) | `runs/timing/README.md`, `make ooc-units` at `23d2830` |
@@ -129,9 +129,9 @@ full-device run is recorded in `runs/pnr/integration.md` when it has finished.
 | Telemetry | one datagram per frame at 2,000 frames/s, none dropped during a readout | every frame packet compared with the model, 5 frames inside 2 readouts, TLM_DROPPED 0, spacing 496 to 502 us at 2,000 frames/s | `make sim-full` at `f9dc3e3`, `l_telemetry_readout` |
 | Register round trip at the pins | none set | 2.099 us for one access, 75.772 us for the longest setup packet | the same |
 | Register protocol models | no error, no deadlock | 725,898 and 1,935,836 states, 54 s and 65 s | `make model`, 2026-12-21, `runs/murphi` |
-| Model tests | every rule of the specification | 426 pass | `make test-model` in the CI run at `f9dc3e3` |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 8 of 8 steps passed in 1,093 s (18.2 min) at `f9dc3e3` on a machine shared with eight place and route runs and two simulations (load about 15 on 15 cores): test-units 345 s, sim-ci 527 s, synth 465 s beside them, plant-check 189 s. At `2663c7e` 1,585 s and at `98780df` 2,575 s before the unit benches, scenarios and plants ran side by side | `.ci/run`, 2026-12-22 |
-| Planted faults | every one caught | 6 of 6 in CI; 31 of 31 in `make sim-plants` | the CI run at `f9dc3e3`; `make sim-plants` at `f9dc3e3`, `a5db53e` and `98780df` |
+| Model tests | every rule of the specification | 426 pass | `make test-model` in the CI runs at `f9dc3e3` and `77b1113` |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 8 of 8 steps passed in 560 s (9.3 min) at `77b1113` beside four place and route runs and two simulations: test-units 162 s, sim-ci 278 s, synth 229 s beside them, plant-check 97 s. 8 of 8 in 1,093 s (18.2 min) at `f9dc3e3` on a machine shared with eight place and route runs and two simulations (load about 15 on 15 cores): test-units 345 s, sim-ci 527 s, synth 465 s beside them, plant-check 189 s. At `2663c7e` 1,585 s and at `98780df` 2,575 s before the unit benches, scenarios and plants ran side by side | `.ci/run`, 2026-12-22 |
+| Planted faults | every one caught | 6 of 6 in CI at `f9dc3e3` and `77b1113`; 31 of 31 in `make sim-plants` | the CI run at `f9dc3e3`; `make sim-plants` at `f9dc3e3`, `a5db53e` and `98780df` |
 | Slope noise, 1,000 e- a pixel, 10 e- read | none set | 0.126 px RMS | `runs/slope_noise` |
 
 Utilization per unit from `make utilization` (synthesis with the unit
