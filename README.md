@@ -105,25 +105,31 @@ finished run, and no finished run had a hold violation.
 | `f9dc3e3` | yes | 2 | router1 at 96 arcs left, batches of 1,307 s, stopped at about 100 min | | | | |
 | `f9dc3e3` | yes | 3 | 111.41 | 104.37 | 127.34 | 143.72 | 51 min |
 | `f9dc3e3` | yes | 4 | 117.26 | 101.82 | **118.05** | **122.73** | 60 min |
+| `77b1113` | yes | 1 (committed) | **112.45** | 118.57 | 133.10 | 144.91 | 20 min |
+| `77b1113` | yes | 2 | 120.53 | 105.76 | 125.08 | **111.97** | 27 min |
+| `77b1113` | yes | 3 | **120.29** | 99.44 | 140.67 | 151.91 | 30 min |
+| `77b1113` | yes | 4 | **122.58** | 111.92 | 141.18 | 149.21 | 21 min |
 
-The processing clock is **not met**: one seed of `a527a04` met every clock,
-and no later netlist has. The best processing figure since then is 117.26 MHz
-(`f9dc3e3`, seed 4), on which the RGMII transmit and SDRAM clocks missed as
-well. The worst processing path of five of the six routed seeds of `9c19e09`
-and `f9dc3e3` lies inside the reconstructor's set control (its swap state
-through the mask acceptance into the 288 mask registers); commit `77b1113`
-stores an accepted mask word one cycle later from registers, and its
-full-device run is recorded in `runs/pnr/integration.md` when it has finished.
+The processing clock is **not met on the committed seed**. At `77b1113`
+(the head's netlist) all four seeds routed and seeds 3 and 4 met every clock,
+hold included; the committed seed 1 missed the processing clock (112.45 MHz,
+capture report into the capture registers' access decision) and seed 2 the
+SDRAM clock (111.97 MHz, a clock enable of the capture store), so
+`make pnr-seeds` fails. Before it, one seed of `a527a04` met every clock and
+no netlist between them did. The worst processing path of five of the six
+routed seeds of `9c19e09` and `f9dc3e3` lay inside the reconstructor's set
+control; `77b1113` stores an accepted mask word one cycle later from
+registers, which removed it.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Latency, last pixel to last command bit | at most 25 us | 11.967 us maximum (11,966.879 ns); 11.967 us (11,966.906 ns) over 773 frames of the full set | `make sim-ci` in the clean-clone CI runs at `f9dc3e3` and `77b1113` (the same figures), 73 frames of 11 scenarios; `make sim-full` at `f9dc3e3` |
+| Latency, last pixel to last command bit | at most 25 us | 11.967 us maximum (11,966.879 ns); 11.967 us (11,966.906 ns) over 773 frames of the full set | `make sim-ci` in the clean-clone CI runs at `f9dc3e3` and `77b1113` (the same figures), 73 frames of 11 scenarios; `make sim-full` at `f9dc3e3` and `77b1113` (the same figures) |
 | Latency spread | at most one 120 MHz cycle, 8.33 ns | 4.238 ns measured (4.996 ns over the full set); derived bound 6.77 ns | the same runs; bound in the specification, "Command launch" |
 | Slopes, commands and telemetry against the model | bit exact | 15 of 15 CI scenarios pass; 33 of 33 full scenarios pass | the same runs |
 | Processing units alone | 160 MHz | all but the correlator (124.58 and 120.13 MHz) and the reconstructor (153.44 and 154.61 MHz) | `runs/timing/README.md`, `make ooc-units` at `23d2830` |
 | Units of the other domains alone | a third above their clocks | all pass, the MAC, stack and register unit together 158.96 MHz against 166 | `runs/timing/other_domains.md` |
 | Logic depth, processing domain | 8 levels | 8 levels at most (correlator 11 before) | `runs/timing/README.md` |
-| Paths between units | at most 3 levels (`make crossings`) | not met: 82 to 91 pairs above 3, deepest 8 to 9 levels; the worst paths of the full-device runs fell to 5 to 6 levels | `runs/timing/crossings.md`, netlists `1c76843` to `a5db53e` |
+| Paths between units | at most 3 levels (`make crossings`) | not met: 81 to 91 pairs above 3, deepest 8 to 9 levels; the worst paths of the full-device runs fell to 5 to 6 levels | `runs/timing/crossings.md`, netlists `1c76843` to `77b1113` |
 | Capture at minimum blanking | the camera's rate | 317.3 MB/s over 582 frames, worst FIFO fill 4 of 512 (7 in `i_capture`), refresh overhead 1.09% | `make sim-full` at `f9dc3e3`, `z_capture_582` |
 | Readout rate | what telemetry leaves | 110.1 MB/s of UDP payload, 108.2 to 108.9 MB/s beside telemetry | the same run and `l_telemetry_readout` |
 | Telemetry | one datagram per frame at 2,000 frames/s, none dropped during a readout | every frame packet compared with the model, 5 frames inside 2 readouts, TLM_DROPPED 0, spacing 496 to 502 us at 2,000 frames/s | `make sim-full` at `f9dc3e3`, `l_telemetry_readout` |
@@ -131,7 +137,7 @@ full-device run is recorded in `runs/pnr/integration.md` when it has finished.
 | Register protocol models | no error, no deadlock | 725,898 and 1,935,836 states, 54 s and 65 s | `make model`, 2026-12-21, `runs/murphi` |
 | Model tests | every rule of the specification | 426 pass | `make test-model` in the CI runs at `f9dc3e3` and `77b1113` |
 | CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 8 of 8 steps passed in 560 s (9.3 min) at `77b1113` beside four place and route runs and two simulations: test-units 162 s, sim-ci 278 s, synth 229 s beside them, plant-check 97 s. 8 of 8 in 1,093 s (18.2 min) at `f9dc3e3` on a machine shared with eight place and route runs and two simulations (load about 15 on 15 cores): test-units 345 s, sim-ci 527 s, synth 465 s beside them, plant-check 189 s. At `2663c7e` 1,585 s and at `98780df` 2,575 s before the unit benches, scenarios and plants ran side by side | `.ci/run`, 2026-12-22 |
-| Planted faults | every one caught | 6 of 6 in CI at `f9dc3e3` and `77b1113`; 31 of 31 in `make sim-plants` | the CI run at `f9dc3e3`; `make sim-plants` at `f9dc3e3`, `a5db53e` and `98780df` |
+| Planted faults | every one caught | 6 of 6 in CI at `f9dc3e3` and `77b1113`; 31 of 31 in `make sim-plants` | the CI run at `f9dc3e3`; `make sim-plants` at `77b1113`, `f9dc3e3`, `a5db53e` and `98780df` |
 | Slope noise, 1,000 e- a pixel, 10 e- read | none set | 0.126 px RMS | `runs/slope_noise` |
 
 Utilization per unit from `make utilization` (synthesis with the unit
@@ -159,7 +165,12 @@ MULT18X18D of 156, 4 EHXPLLL of 4, 8 global buffers and 93 pins.
 
 ## Known issues
 
-1. The processing clock misses 120 MHz on the full device. Commit `a527a04`
+1. The processing clock misses 120 MHz on the committed seed. At `77b1113`
+   seeds 3 and 4 met every clock (120.29 and 122.58 MHz), seed 1, the
+   committed seed, reached 112.45 MHz (capture report into the capture
+   registers' access decision, 10 steps, 7.06 ns of routing) and seed 2 met
+   the processing clock but missed the SDRAM clock (item 12). Before it,
+   commit `a527a04`
    met every clock on seed 2 (121.76 MHz, no hold violation), but the same
    netlist reached 98.36 and 113.82 MHz on seeds 1 and 4 and stalled on
    seed 3, and every later netlist has missed it on every seed (85.87 to
@@ -189,15 +200,15 @@ MULT18X18D of 156, 4 EHXPLLL of 4, 8 global buffers and 93 pins.
    on all four seeds. A router2 congestion map put the overuse on the lanes
    and, out of proportion, on the calibration table. A stalled seed is stopped
    after 4,500 s and counts as failed, so a netlist that routes on some seeds
-   only cannot be released. The cause of the stalls at a few hundred arcs has
-   not been found.
+   only cannot be released. `77b1113` routed all four seeds in 20 to 30
+   minutes. The cause of the stalls at a few hundred arcs has not been found.
 3. The correlator alone reaches 124.58 and 120.13 MHz against 160 MHz on two
    seeds: about a thousand endpoints miss, spread over its 28,000 flip-flops,
    with no single path to fix. The reconstructor alone reaches 153.44 and
    154.61 MHz, limited by block RAM outputs without their output register
    (the synthesis front end refuses REGMODE on an inferred DP16KD).
 4. The paths between units do not meet the bound of three logic levels that
-   `make crossings` checks (82 to 91 pairs above it, deepest 8 to 9 levels,
+   `make crossings` checks (81 to 91 pairs above it, deepest 8 to 9 levels,
    `runs/timing/crossings.md`); the routed worst paths between units fell to
    5 to 6 levels.
 5. The SDRAM read and command margins at the assumed worst corners are 0.29
@@ -231,14 +242,15 @@ MULT18X18D of 156, 4 EHXPLLL of 4, 8 global buffers and 93 pins.
     full-device runs (`ff898ee` seed 1, 118.64 MHz; `f9dc3e3` seed 4,
     118.05 MHz) and passed on the others. The SDRAM clock missed 133.33 MHz on
     eleven of the routed seeds since `a527a04` (108.35 to 131.82 MHz), last on
-    `f9dc3e3` seed 4 (122.73 MHz). The limiting paths of these two seeds were
-    not read before their machine was replaced.
+    `f9dc3e3` seed 4 (122.73 MHz), and on `77b1113` seed 2 (111.97 MHz, the
+    capture store's restart enable into `frame_base`, 8.18 ns of routing). The
+    limiting paths of the two `f9dc3e3` seed 4 misses were not read before
+    their machine was replaced.
 13. The capture FIFO's true fill reached 7 entries in `i_capture` at
     `f9dc3e3`, the 7 derived in the capture chapter, far inside its 512.
-14. `make sim-full` (33 of 33) and `make sim-plants` (31 of 31) ran at
-    `f9dc3e3`, not at `77b1113`, which changes the reconstructor's set
-    control; its unit bench and the CI run cover that change. `make
-    sim-coverage` (line coverage) has not been run.
+14. `make sim-coverage` (line coverage) has not been run. `make sim-full`
+    (33 of 33) and `make sim-plants` (31 of 31) ran at `f9dc3e3` and again at
+    `77b1113` with the same figures.
 15. Release runs not done: bitstream, gate-level smoke test of the netlist, a
     four-state run of the whole top level, and a tool that compares the
     routed delay of every clock crossing with its bound.

@@ -111,6 +111,10 @@ Frequencies in MHz; the runtime is nextpnr's whole run, placement included.
 | `f9dc3e3` | 2 | stalled | | | | | stopped at about 6,000 s | router1 at 96 arcs left, batches of 1,307 s |
 | `f9dc3e3` | 3 | 111.41 | 104.37 | 127.34 | 170.42 | 143.72 | 3,073 s | set control's armed flag into its mask, 8.98 ns, 7.32 routing |
 | `f9dc3e3` | 4 | 117.26 | 101.82 | **118.05** | 169.46 | **122.73** | 3,581 s | as seed 3, 8.53 ns, 6.87 routing |
+| `77b1113` | 1 | **112.45** | 118.57 | 133.10 | 183.05 | 144.91 | 1,219 s | capture report's target flag into the capture registers' loss decision, 10 steps, 8.89 ns, 7.06 routing |
+| `77b1113` | 2 | 120.53 | 105.76 | 125.08 | 184.74 | **111.97** | 1,645 s | SDRAM: capture store's restart enable into `frame_base`, 4 steps, 8.93 ns, 8.18 routing |
+| `77b1113` | 3 | 120.29 | 99.44 | 140.67 | 186.29 | 151.91 | 1,825 s | every clock met |
+| `77b1113` | 4 | 122.58 | 111.92 | 141.18 | 185.91 | 149.21 | 1,262 s | every clock met |
 
 Commit `98780df` (with `acebd06`) gives every processing unit its own
 registered copy of `rst_proc`: the single reset register had driven about
@@ -166,12 +170,30 @@ with the others at the end of the session. The next fix is to register the
 set control's mask acceptance (`recon_sets.sv`) and to find the RGMII and
 SDRAM paths of seed 4.
 
-The placement picture `placement.png` is of `f9dc3e3`, seed 4 (the
-correlator in red fills the middle and right, the Ethernet units the bottom
-left). The picture before it was of `4ec1cfb`, seed 4: the correlator
-(red) fills the middle and right, the calibration table (magenta) lines one
-block RAM row across the top third, and the Ethernet units (blue and cyan) sit
-at the bottom left.
+Commit `77b1113` stores an accepted mask word of the reconstructor's set
+control one cycle later from registers with one write enable per set and word,
+so the swap state no longer reaches the 288 mask registers in one cycle.
+`make pnr-seeds` on its netlist (2026-12-22, four seeds side by side, the
+machine otherwise running two simulations) routed all four seeds in 1,219 to
+1,825 s. Seeds 3 and 4 met every clock (processing 120.29 and 122.58 MHz);
+the committed seed 1 missed the processing clock (112.45 MHz) on the capture
+report into the capture registers' access decision, the pair that
+`make crossings` lists at nine levels, and seed 2 met the processing clock
+(120.53 MHz) but missed the SDRAM clock (111.97 MHz) on a high-fanout clock
+enable of the capture store. `make pnr-seeds` therefore failed: it requires
+the committed seed and one other. The next fixes are a register between the
+capture report and the capture registers' decision, and a duplicated or
+registered enable for the capture store's frame base. The SDRAM clock has
+missed on twelve routed seeds since `a527a04`; the limiting paths of the
+earlier misses are in the rows above where they were read.
+
+The placement picture `placement.png` is of `77b1113`, seed 4: the correlator
+(red) fills the middle and right, the reconstructor (green) the left, the fit
+(blue) and the capture store and SDRAM controller (teal, navy) the top, the
+calibration table (magenta) a block RAM row across the top third, and the
+Ethernet stack and register unit (purple, lime, cyan) the bottom left. The
+pictures before it were of `f9dc3e3` and `4ec1cfb`, seed 4 each, with the same
+arrangement.
 
 ```
 $ python3 tools/timing_summary.py build/top/seed4/report.json --lpf constraints/wfs.lpf
