@@ -195,6 +195,19 @@ Ethernet stack and register unit (purple, lime, cyan) the bottom left. The
 pictures before it were of `f9dc3e3` and `4ec1cfb`, seed 4 each, with the same
 arrangement.
 
+Excerpt of `make pnr-seeds` at `77b1113` (`tools/timing_summary.py`, MHz):
+
+```
+clock                  target      seed1      seed2      seed3      seed4
+clk_pixel               80.00     118.57     105.76      99.44     111.92
+clk_proc               120.00    112.45!     120.53     120.29     122.58
+clk_rgmii_tx           125.00     133.10     125.08     140.67     141.18
+eth_rxc                125.00     183.05     184.74     186.29     185.91
+clk_sdram              133.33     144.91    111.97!     151.91     149.21
+seed results: seed1 FAIL, seed2 FAIL, seed3 pass, seed4 pass
+error: the committed seed and at least one other seed must meet every clock
+```
+
 ```
 $ python3 tools/timing_summary.py build/top/seed4/report.json --lpf constraints/wfs.lpf
 clk_proc               120.00     96.95  FAIL
