@@ -239,13 +239,19 @@ engine.
 Registers
 ---------
 
-The group decodes a request in the cycle after ``cap_valid``, decides it in the
-next and raises ``cap_ready`` one cycle later for one cycle. A CAP_CONTROL write
-waits until the SDRAM domain has reported the request before it, and every
-access after a processing reset waits for the first report, each for at most
-40 cycles, so no answer takes longer than the register bus allows. The
-testbench measures 2 cycles, and 18 cycles for the first access after a
-processing reset.
+The group decodes a request in the cycle after ``cap_valid``, checks it in the
+next, registers the outcome of the check, commits the request in the cycle
+after and raises ``cap_ready`` with the commit for one cycle. The check is
+registered so that the report from the crossing reaches the request registers
+through the commit alone. A control request that passed the check is refused
+in the commit if an SDRAM reset has taken the report away in between, as the
+check would have refused it; a camera loss is sent only outside the check and
+the commit, so nothing else can change the outcome between them. A CAP_CONTROL
+write waits until the SDRAM domain has reported the request before it, and
+every access after a processing reset waits for the first report, each for at
+most 40 cycles, so no answer takes longer than the register bus allows. The
+unit testbench (``make unit-capture``) measures 3 cycles, and 18 cycles for the
+first access after a processing reset.
 
 The capture state, the count of complete frames, CAP_STATUS bits 3 and 4,
 CAP_FIFO_PEAK and CAP_READ_LINES live in the SDRAM domain. The register group

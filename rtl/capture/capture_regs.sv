@@ -59,8 +59,10 @@ module capture_regs (
     // The crossing resets the report at once, the registered compare a cycle later.
     assign current = settled && report_valid;
 
-    // access pipeline: decode, decide, answer
-    typedef enum logic [1:0] {IDLE, DECIDE, ANSWER} access_t;
+    // access pipeline: decode, check, commit, answer. The check is registered,
+    // so the crossing's report reaches a request's registers through the
+    // commit alone.
+    typedef enum logic [1:0] {IDLE, DECIDE, COMMIT, ANSWER} access_t;
     access_t access;
 
     logic [2:0]  index;
@@ -75,7 +77,8 @@ module capture_regs (
     // A control write waits for the last request to settle, and every access
     // waits after a reset until the first report, both for at most PATIENCE
     // cycles, so no answer takes longer than the bus allows.
-    logic hold, refuse, accept, accept_arm, accept_read, accept_end, send_loss;
+    logic hold, refuse, control, refuse_check, control_check, refuse_now;
+    logic accept, accept_arm, accept_read, accept_end, send_loss;
     logic [31:0] read_value;
 
     always_comb begin
@@ -93,11 +96,17 @@ module capture_regs (
                 default: ;
             endcase
 
-        accept      = access == DECIDE && !hold && known && is_write && !read_only && !refuse;
+        // A control request that the check passed is refused after all if an
+        // SDRAM reset took the report away since, as it would have been in the
+        // check. Nothing else can end the settled state between check and
+        // commit, because no loss is sent in between.
+        control     = arm || readout || (abort && capturing);
+        refuse_now  = refuse_check || (control_check && !current);
+        accept      = access == COMMIT && known && is_write && !read_only && !refuse_now;
         accept_arm  = accept && index == CAP_CONTROL && arm;
         accept_read = accept && index == CAP_CONTROL && readout;
         accept_end  = accept && index == CAP_CONTROL && abort && capturing;
-        send_loss   = !accept && current && loss_pending && capturing;
+        send_loss   = (access == IDLE || access == ANSWER) && current && loss_pending && capturing;
 
         read_value = '0;
         case (index)
@@ -130,6 +139,8 @@ module capture_regs (
             read_frame_bad <= 1'b0;
             write_value    <= '0;
             waited         <= '0;
+            refuse_check   <= 1'b0;
+            control_check  <= 1'b0;
             number         <= '0;
             kind           <= KIND_NONE;
             kind_abort     <= 1'b0;
@@ -186,14 +197,19 @@ module capture_regs (
                     if (hold)
                         waited <= waited + 6'd1;
                     else begin
-                        access    <= ANSWER;
-                        cap_ready <= 1'b1;
-                        cap_rdata <= known && !is_write ? read_value : 32'd0;
-                        cap_error <= !known || (is_write && read_only) || refuse;
-                        refused   <= known && is_write && !read_only && refuse;
-                        if (known && is_write && !read_only && refuse)
-                            last_refused <= 1'b1;
+                        access        <= COMMIT;
+                        refuse_check  <= refuse;
+                        control_check <= index == CAP_CONTROL && control;
                     end
+                COMMIT: begin
+                    access    <= ANSWER;
+                    cap_ready <= 1'b1;
+                    cap_rdata <= known && !is_write ? read_value : 32'd0;
+                    cap_error <= !known || (is_write && read_only) || refuse_now;
+                    refused   <= known && is_write && !read_only && refuse_now;
+                    if (known && is_write && !read_only && refuse_now)
+                        last_refused <= 1'b1;
+                end
                 default:
                     access <= IDLE;
             endcase
