@@ -77,8 +77,9 @@ module capture_regs (
     // A control write waits for the last request to settle, and every access
     // waits after a reset until the first report, both for at most PATIENCE
     // cycles, so no answer takes longer than the bus allows.
-    logic hold, refuse, control, refuse_check, control_check, refuse_now;
-    logic accept, accept_arm, accept_read, accept_end, send_loss;
+    logic hold, refuse, control, pass, commit, lost, refuse_now;
+    logic refuse_check, control_check, grant_arm, grant_read, grant_end, grant_count, grant_frame;
+    logic accept_arm, accept_read, accept_end, accept_count, accept_frame, send_loss;
     logic [31:0] read_value;
 
     always_comb begin
@@ -96,17 +97,22 @@ module capture_regs (
                 default: ;
             endcase
 
-        // A control request that the check passed is refused after all if an
-        // SDRAM reset took the report away since, as it would have been in the
-        // check. Nothing else can end the settled state between check and
-        // commit, because no loss is sent in between.
-        control     = arm || readout || (abort && capturing);
-        refuse_now  = refuse_check || (control_check && !current);
-        accept      = access == COMMIT && known && is_write && !read_only && !refuse_now;
-        accept_arm  = accept && index == CAP_CONTROL && arm;
-        accept_read = accept && index == CAP_CONTROL && readout;
-        accept_end  = accept && index == CAP_CONTROL && abort && capturing;
-        send_loss   = (access == IDLE || access == ANSWER) && current && loss_pending && capturing;
+        // The check registers what a write would do. A control request that
+        // passed it is refused after all if an SDRAM reset has taken the
+        // report away since, as the check would have refused it. Nothing else
+        // can end the settled state between check and commit, because no loss
+        // is sent in between.
+        control           = arm || readout || (abort && capturing);
+        pass              = known && is_write && !read_only && !refuse;
+        commit            = access == COMMIT;
+        lost              = control_check && !current;
+        refuse_now        = refuse_check || lost;
+        accept_arm        = commit && grant_arm && !lost;
+        accept_read       = commit && grant_read && !lost;
+        accept_end        = commit && grant_end && !lost && capturing;
+        accept_count      = commit && grant_count;
+        accept_frame      = commit && grant_frame;
+        send_loss         = (access == IDLE || access == ANSWER) && current && loss_pending && capturing;
 
         read_value = '0;
         case (index)
@@ -141,6 +147,11 @@ module capture_regs (
             waited         <= '0;
             refuse_check   <= 1'b0;
             control_check  <= 1'b0;
+            grant_arm      <= 1'b0;
+            grant_read     <= 1'b0;
+            grant_end      <= 1'b0;
+            grant_count    <= 1'b0;
+            grant_frame    <= 1'b0;
             number         <= '0;
             kind           <= KIND_NONE;
             kind_abort     <= 1'b0;
@@ -197,9 +208,14 @@ module capture_regs (
                     if (hold)
                         waited <= waited + 6'd1;
                     else begin
-                        access        <= COMMIT;
-                        refuse_check  <= refuse;
-                        control_check <= index == CAP_CONTROL && control;
+                        access           <= COMMIT;
+                        refuse_check     <= refuse;
+                        control_check    <= index == CAP_CONTROL && control;
+                        grant_arm        <= pass && index == CAP_CONTROL && arm;
+                        grant_read       <= pass && index == CAP_CONTROL && readout;
+                        grant_end        <= pass && index == CAP_CONTROL && abort;
+                        grant_count      <= pass && index == CAP_FRAMES;
+                        grant_frame      <= pass && index == CAP_READ_FRAME;
                     end
                 COMMIT: begin
                     access    <= ANSWER;
@@ -242,9 +258,9 @@ module capture_regs (
                 loss_pending <= 1'b0;
 
             // requests
-            if (accept && index == CAP_FRAMES)
+            if (accept_count)
                 frames <= write_value;
-            if (accept && index == CAP_READ_FRAME) begin
+            if (accept_frame) begin
                 read_frame   <= write_value;
                 frame_stored <= write_value < count;
             end
