@@ -575,11 +575,20 @@ through the readout range compare to the request number. The changes were:
 * the load of the write data, which reaches every data flip-flop, has a
   register of its own;
 * requests from the processing domain are decoded into registered flags
-  before they act, a frame restarts its burst address a cycle after its sof or
-  its discard, and the readout's issue, drain and end conditions are
+  before they act, and the readout's issue, drain and end conditions are
   registered;
-* the register group decodes an access in one cycle and decides it in the
-  next.
+* the write address, the frame base and the frames left follow a move of
+  ``A`` into ``B`` one cycle later, from a registered copy of the move, so the
+  move's enable of the 256 data flip-flops of ``B`` stays off them (the worst
+  SDRAM path of ``77b1113`` seed 2 ran from the move into the frame base's
+  enable with 8.18 ns of routing). A frame restarts its burst address two
+  cycles after its sof or its discard: the sof or discard leaves ``A`` with at
+  most one word, so no move comes within seven cycles after it, and a move in
+  the cycle of the sof has reached the address and the frame base by then.
+  The unit testbench asserts that no move comes in those cycles, and the
+  assertion was seen to fail with the restart one cycle after the sof;
+* the register group decodes an access in one cycle, checks it in the next,
+  and commits it from the registered check in the cycle after.
 
 On the whole device (``runs/pnr/integration.md``) the SDRAM clock still
 missed on some seeds (116.67 and 119.66 MHz) on the path from the store

@@ -105,10 +105,11 @@ module capture_store (
 
     assign matched = held_entry[35] == generation && !act_arm;
 
-    logic        in_frame, at_last, take, space, store_word, frame_end, frame_broken, rewind, restart;
+    logic        in_frame, at_last, take, space, store_word, frame_end, frame_broken, rewind;
+    logic        restart_due, restart;
     logic [14:0] word_index;
     logic [3:0]  a_count;
-    logic        a_final, a_last, move;
+    logic        a_final, a_last, move, moved, moved_final;
     logic [7:0][31:0] a_words;
     logic        b_final, b_last;
     logic [20:0] write_burst, frame_base;
@@ -185,6 +186,8 @@ module capture_store (
             order        <= '0;
             order_seen   <= 1'b0;
             acted        <= 1'b0;
+            moved        <= 1'b0;
+            moved_final  <= 1'b0;
             act_arm      <= 1'b0;
             act_read     <= 1'b0;
             act_end      <= 1'b0;
@@ -219,6 +222,11 @@ module capture_store (
                 spare       <= 1'b0;
                 entry_valid <= 1'b0;
             end
+
+            // The write address follows a move one cycle later, from a
+            // register of its own, so the move's wide enable stays off it.
+            moved       <= move;
+            moved_final <= move && a_final;
 
             if (move) begin
                 a_final <= 1'b0;
@@ -304,27 +312,37 @@ module capture_store (
         queue_last <= frames_left == 10'd1;
         if (act_arm)
             frames_left <= request_value;
-        else if (move && a_final)
+        else if (moved_final)
             frames_left <= frames_left - 10'd1;
 
-        // A new or dropped frame restarts its address a cycle later. A move in
-        // that cycle can only carry a burst of the frame before.
-        restart <= (store_word && entry_sof) || rewind;
+        // A new or dropped frame restarts its address two cycles later. Its
+        // store or rewind leaves A with at most one word, so the next move
+        // comes at least seven cycles later, and a move in the cycle of the
+        // store or before has reached the address and the frame base by then.
+        restart_due <= (store_word && entry_sof) || rewind;
+        restart     <= restart_due;
         if (act_arm)
             write_burst <= '0;
         else if (restart)
             write_burst <= frame_base;
-        else if (move)
+        else if (moved)
             write_burst <= write_burst + 21'd1;
 
         if (act_arm)
             frame_base <= '0;
-        else if (move && a_final)
+        else if (moved_final)
             frame_base <= write_burst + 21'd1;
 
         if (move)
             burst_data <= a_words;
     end
+
+`ifndef SYNTHESIS
+    // a reset clears A, so no move comes in reset either
+    always @(posedge clk)
+        assert (!(move && (restart_due || restart)) && !(moved && restart))
+            else $error("a move near an address restart");
+`endif
 
     // request register B, reset so that no unknown address reaches the pins
     always_ff @(posedge clk or posedge rst)
