@@ -432,7 +432,12 @@ ones in these units. Their retiming register is a half-cycle path (4.17 ns).
 nextpnr lists only rising-to-rising paths for ``clk_proc``, so the routed
 delay of that net was read from its detailed net timing instead. It was 0.94 ns
 on seed 1 out of context, and 0.94 ns and 0.91 ns in full-device runs of seeds
-1 and 2 (2026-12-21).
+1 and 2 (2026-12-21). The falling-edge pair has no reset: in the full-device
+run of ``7155807`` seed 3 its asynchronous reset from the unit's reset copy
+was the worst processing path, a half-cycle path with 3.54 ns of routing. The
+pair shows the toggle's level two falling edges after any reset, before the
+reset rising pair can report an event, so every event is judged as with a
+reset pair.
 
 The integrators and command link use 612 LUT4 and 89 CCU2C against the 1,500
 LUTs of the requirements' estimate, but two block RAMs and three multipliers

@@ -510,7 +510,11 @@ nextpnr timing model) feeds a fabric register with no logic in front of it.
 Each unit registers its own copy of its domain reset (``reset_copy``), and
 only control state and strobes are reset. In the processing domain every copy
 is one register behind ``rst_proc``, in the core and at the top alike, so all
-units leave reset in the same cycle. Datapath registers have no reset.
+units leave reset in the same cycle. Datapath registers have no reset. The
+correlator takes two copies: one for its input side, prep stage and reference
+memory, whose reset acts as data in the input handshake, and one for the rest,
+which it registers once more for its sequencer and queues and passes to the
+lanes.
 
 Signals between units start at a register of the sending unit. Streams
 between units that are placed apart pass a register slice or buffer whose

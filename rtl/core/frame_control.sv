@@ -112,12 +112,12 @@ module frame_control #(
     end
   end
 
-  always_ff @(negedge clk_proc or posedge rst_proc) begin
-    if (rst_proc)
-      last_fall <= 2'b00;
-    else
-      last_fall <= {last_fall[0], last_toggle};
-  end
+  // The falling-edge pair has no reset: a reset reaching it would be a path of
+  // half a cycle from the unit's reset copy. It shows the toggle's level two
+  // falling edges after any reset, before the rising pair, which is reset, can
+  // report an event, so every event is judged as with a reset pair.
+  always_ff @(negedge clk_proc)
+    last_fall <= {last_fall[0], last_toggle};
 
   assign last_event = last_rise[1] ^ last_seen;
   assign event_early = last_fall_retimed == last_rise[1];

@@ -82,10 +82,13 @@ module reference_builder (
   wire take_sof = take_pixel && word_sof;
   wire write_word = take_pixel && (in_frame || word_sof);
 
-  wire [3:0] position_lane = take_sof ? 4'd0 : lane_index;
-  wire [3:0] position_word = take_sof ? 4'd0 : lane_word;
-  wire [4:0] position_subrow = take_sof ? 5'd0 : subrow;
-  wire [3:0] position_band = take_sof ? 4'd0 : band;
+  // The position is used only for a word that is written, and such a word is
+  // a taken sof exactly when its sof bit is set, so the registered bit selects
+  // the restart and the take stays off the front of the position compares.
+  wire [3:0] position_lane = word_sof ? 4'd0 : lane_index;
+  wire [3:0] position_word = word_sof ? 4'd0 : lane_word;
+  wire [4:0] position_subrow = word_sof ? 5'd0 : subrow;
+  wire [3:0] position_band = word_sof ? 4'd0 : band;
 
   wire line_end = position_lane == 4'd11 && position_word == 4'd9;
   wire frame_end_word = line_end && position_subrow == 5'd19 && position_band == 4'd11;

@@ -59,10 +59,12 @@ module wfs_core #(
   // and was the most overused net in the router's congestion map. Each unit
   // now takes its own copy, one cycle behind rst_proc like every other copy
   // of the processing domain, so all units leave reset in the same cycle.
-  logic rst_pixel_slice, rst_correlator, rst_result_buffer, rst_fit, rst_reconstructor, rst_value_slice, rst_integrators, rst_command_link, rst_frame_control, rst_regs, rst_builder, rst_glue;
+  logic rst_pixel_slice, rst_correlator, rst_correlator_input, rst_result_buffer, rst_fit, rst_reconstructor;
+  logic rst_value_slice, rst_integrators, rst_command_link, rst_frame_control, rst_regs, rst_builder, rst_glue;
 
   reset_copy u_reset_pixel_slice (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_pixel_slice));
   reset_copy u_reset_correlator (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_correlator));
+  reset_copy u_reset_correlator_input (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_correlator_input));
   reset_copy u_reset_result_buffer (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_result_buffer));
   reset_copy u_reset_fit (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_fit));
   reset_copy u_reset_reconstructor (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_reconstructor));
@@ -148,6 +150,7 @@ module wfs_core #(
   correlator u_correlator (
     .clk_proc       (clk_proc),
     .rst_proc       (rst_correlator),
+    .rst_input      (rst_correlator_input),
     .pix_valid      (lane_pix_valid),
     .pix_ready      (lane_pix_ready),
     .pix_data       (lane_pix_data),

@@ -3,6 +3,7 @@ module correlator
 (
   input  logic                     clk_proc,
   input  logic                     rst_proc,
+  input  logic                     rst_input,
 
   input  logic                     pix_valid,
   output logic                     pix_ready,
@@ -81,8 +82,10 @@ module correlator
   } record_t;
 
   // local copy of the reset for the sequencer, the job and result queues and
-  // the broadcast. The input side and the prep stage stay on rst_proc, so that a
-  // word offered in the first cycle after a reset is taken.
+  // the broadcast. The input side, the prep stage and the reference memory
+  // use rst_input, a copy of the domain reset of the same depth as rst_proc
+  // that serves only them, so that a word offered in the first cycle after a
+  // reset is taken and the net does not reach across the lanes.
   logic reset;
 
   // keep: without it synthesis merged this copy with an identical copy in
@@ -119,9 +122,9 @@ module correlator
   logic       release_pending;
 
   wire queue_full = at_line_start && slots_full;
-  wire stall = pix_valid && !rst_proc && !abort_pending && (queue_full || events_full);
+  wire stall = pix_valid && !rst_input && !abort_pending && (queue_full || events_full);
 
-  assign pix_ready = !rst_proc && !queue_full && !events_full && !abort_pending;
+  assign pix_ready = !rst_input && !queue_full && !events_full && !abort_pending;
 
   wire take = pix_valid && pix_ready;
   wire take_abort = take && pix_abort;
@@ -137,7 +140,7 @@ module correlator
 
   wire hold_sof = take_sof && in_frame;
   wire write_now = write_word && !hold_sof;
-  wire open_held = sof_held && !rst_proc;
+  wire open_held = sof_held && !rst_input;
 
   always_ff @(posedge clk_proc)
     sof_data <= pix_data;
@@ -291,7 +294,7 @@ module correlator
   end
 
   always_ff @(posedge clk_proc) begin
-    if (rst_proc) begin
+    if (rst_input) begin
       prep_state <= PREP_IDLE;
       prep_count <= '0;
     end else begin
@@ -385,7 +388,7 @@ module correlator
   end
 
   always_ff @(posedge clk_proc) begin
-    if (rst_proc) begin
+    if (rst_input) begin
       in_frame <= 1'b0;
       lane_index <= '0;
       lane_word <= '0;
@@ -508,7 +511,7 @@ module correlator
   logic signed [21:0]       reference_sum;
 
   always_ff @(posedge clk_proc)
-    if (ref_write && !ref_pending && !rst_proc)
+    if (ref_write && !ref_pending && !rst_input)
       reference_memory[{!ref_active, ref_addr}] <= ref_data;
 
   assign reference_address = {active_now, 8'({prep_v, 3'd0} + {2'd0, prep_v, 2'd0} + {4'd0, prep_count})};
@@ -537,7 +540,7 @@ module correlator
   end
 
   always_ff @(posedge clk_proc) begin
-    if (rst_proc) begin
+    if (rst_input) begin
       ref_pending <= 1'b0;
       ref_active <= 1'b0;
     end else begin

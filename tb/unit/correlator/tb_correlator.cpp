@@ -207,6 +207,7 @@ int main(int argc, char** argv) {
 
   // reset at power-up
   dut->rst_proc = 1;
+  dut->rst_input = 1;
   dut->clk_proc = 0;
   dut->eval();
   for (int i = 0; i < 8; ++i) {
@@ -314,6 +315,7 @@ int main(int argc, char** argv) {
     // inputs before the edge
     dut->clk_proc = 0;
     dut->rst_proc = in_reset;
+    dut->rst_input = in_reset;
     if (pixel_hold > 0)
       --pixel_hold;
     const bool offer = !fifo.empty() && pixel_hold == 0;
