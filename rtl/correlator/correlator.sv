@@ -596,7 +596,19 @@ module correlator
   logic        result_pop;
 
   wire next_is_pass = job_count != 3'd0 && job_head.kind == JOB_PASS;
-  wire pass_last = exec_state == EXEC_PASS && exec_count == 7'd17;
+  // A pass stays in its state until its last count, so the last count is
+  // registered from the count before it and the job pop starts at a register.
+  logic pass_last;
+
+  always_ff @(posedge clk_proc)
+    pass_last <= !reset && exec_state == EXEC_PASS && exec_count == 7'd16;
+
+`ifndef SYNTHESIS
+  always @(posedge clk_proc)
+    if (!reset)
+      assert (pass_last == (exec_state == EXEC_PASS && exec_count == 7'd17))
+        else $error("registered last pass count differs from the count");
+`endif
   wire [3:0] head_dy_plus = 4'(job_head.dy + 5'sd4);
   wire [6:0] head_index_base = {head_dy_plus, 3'd0} + {3'd0, head_dy_plus};
 
