@@ -248,9 +248,16 @@ MULT18X18D of 156, 4 EHXPLLL of 4, 8 global buffers and 93 pins.
     their machine was replaced.
 13. The capture FIFO's true fill reached 7 entries in `i_capture` at
     `f9dc3e3`, the 7 derived in the capture chapter, far inside its 512.
-14. `make sim-coverage` (line coverage) has not been run. `make sim-full`
-    (33 of 33) and `make sim-plants` (31 of 31) ran at `f9dc3e3` and again at
-    `77b1113` with the same figures.
+14. Line coverage of the top-level scenarios (`make sim-coverage` at
+    `7155807`, `runs/sim/coverage.md`) is 95.4% of the lines of `rtl/`
+    (5,782 of 6,063, target 90%), with 33 of 33 scenarios passed. Not reached
+    at the top level: a capture FIFO that fills (the capture writer's abort
+    marker, 60% of its lines), the spare register of the register slice, the
+    MAC receiver's non-gigabit and broken-preamble branches, MDIO command
+    refusals, and the camera control's error answers and register reads. The
+    unit benches were not run with coverage. `make sim-full` (33 of 33) and
+    `make sim-plants` (31 of 31) ran at `f9dc3e3` and again at `77b1113` with
+    the same figures.
 15. Release runs not done: bitstream, gate-level smoke test of the netlist, a
     four-state run of the whole top level, and a tool that compares the
     routed delay of every clock crossing with its bound.

@@ -115,6 +115,10 @@ Frequencies in MHz; the runtime is nextpnr's whole run, placement included.
 | `77b1113` | 2 | 120.53 | 105.76 | 125.08 | 184.74 | **111.97** | 1,645 s | SDRAM: capture store's restart enable into `frame_base`, 4 steps, 8.93 ns, 8.18 routing |
 | `77b1113` | 3 | 120.29 | 99.44 | 140.67 | 186.29 | 151.91 | 1,825 s | every clock met |
 | `77b1113` | 4 | 122.58 | 111.92 | 141.18 | 185.91 | 149.21 | 1,262 s | every clock met |
+| `7155807` | 1 | **111.16** | 108.57 | 136.57 | 188.64 | 146.09 | 1,673 s | correlator's job queue read through the pop at a pass's last count into the exec state, 17 steps, 9.00 ns, 7.34 routing |
+| `7155807` | 2 | **112.76** | 95.15 | **120.80** | 178.51 | 139.80 | 1,813 s | the correlator's reset copy as data into its input handshake, then the event count, 17 steps, 8.87 ns, 3.36 ns on the reset net, 7.21 routing |
+| `7155807` | 3 | **118.34** | 113.84 | 142.49 | 191.02 | 140.08 | 2,757 s | frame control's reset copy into the asynchronous reset of its falling-edge synchronizer, half a cycle, 4.22 ns, 3.54 routing |
+| `7155807` | 4 | **114.56** | 108.77 | 156.10 | 200.12 | 155.96 | 1,796 s | reference builder's registered word into its position counters through the sof take, 21 steps, 8.73 ns, 6.71 routing |
 
 Commit `98780df` (with `acebd06`) gives every processing unit its own
 registered copy of `rst_proc`: the single reset register had driven about
@@ -186,6 +190,23 @@ capture report and the capture registers' decision, and a duplicated or
 registered enable for the capture store's frame base. The SDRAM clock has
 missed on twelve routed seeds since `a527a04`; the limiting paths of the
 earlier misses are in the rows above where they were read.
+
+Commit `7155807` registers the check of a capture register access and
+commits it a cycle later. On its netlist (2026-12-22, four seeds side by side
+with a clean-clone CI run and `make sim-coverage` on the machine) every seed
+missed the processing clock, at 111.16 to 118.34 MHz, and seed 2 the RGMII
+transmit clock (120.80 MHz); the SDRAM clock met on all four. None of the four
+worst paths was in the capture registers, and each lay in another unit: the
+correlator's job pop, the correlator's reset copy used as data in its input
+handshake, frame control's falling-edge pair reset from its reset copy in
+half a cycle, and the reference builder's position counters. The same
+netlist of `77b1113`, run again on seeds 1 and 2 on this machine, gave the
+same figures as before (112.45 and 120.53 MHz, SDRAM 144.91 and 111.97 MHz),
+so a run of one netlist and seed repeats exactly, and the spread between
+netlists is the placement's response to small changes. Commits `558d78a`,
+`bade415`, `8454aa4` and `f61f923` remove the four paths above and the SDRAM
+path of `77b1113` seed 2 (the capture store's address now follows a move one
+cycle later, from a register of its own).
 
 The placement picture `placement.png` is of `77b1113`, seed 4: the correlator
 (red) fills the middle and right, the reconstructor (green) the left, the fit

@@ -1,0 +1,54 @@
+# Line coverage of the top-level scenarios
+
+`make sim-coverage` at `7155807` (2026-12-22, `TB_JOBS=3`, started 17:52 and
+finished 19:05 UTC beside four place and route runs and a CI run). It builds
+the top-level testbench with `verilator --coverage-line`, runs every scenario
+at full length (as `make sim-full`, the 582-frame capture included), merges the
+33 coverage files and reports the lines of `rtl/` with `tb/top/coverage.py`.
+The scenarios passed 33 of 33 with the same latency as `make sim-full`
+(773 frames, maximum 11,966.906 ns, spread 4.996 ns).
+
+Only line coverage was measured, of the top-level scenarios alone; the unit
+benches were not run with coverage, so a line missed here may be reached by a
+unit bench. No toggle, branch or expression coverage was measured.
+
+```
+$ make sim-coverage TB_JOBS=3     # 7155807, files below 95 %
+rtl/capture/capture_writer.sv                    15/   25   60.0%  missed 38, 39, 54, 55, 58, 59, 60, 63, 64, 65
+rtl/core/stream_slice.sv                          9/   15   60.0%  missed 34, 35, 41, 42, 43, 44
+rtl/net/eth_mac_registers.sv                     70/   89   78.7%  missed 125, 129, 130, 133, 137, 138, 139, 150, 153, 154, 171, 172 ...
+rtl/net/eth_rx.sv                                64/   81   79.0%  missed 101, 102, 103, 104, 105, 106, 107, 113, 114, 119, 120, 127 ...
+rtl/regbus/regbus_ram.sv                          5/    6   83.3%  missed 21
+rtl/core/camera_control.sv                      140/  161   87.0%  missed 143, 144, 148, 151, 152, 154, 155, 156, 157, 158, 270, 271 ...
+rtl/regbus/regbus_crossing.sv                    69/   79   87.3%  missed 129, 130, 131, 132, 133, 139, 140, 141, 142, 143
+rtl/core/integrators.sv                         128/  143   89.5%  missed 87, 88, 89, 92, 93, 99, 100, 178, 179, 271, 272, 273 ...
+rtl/net/eth_rx_fifo.sv                           90/   99   90.9%  missed 92, 184, 185, 192, 193, 194, 195, 196, 197
+rtl/receiver/rx_pixel_fifo.sv                    91/  100   91.0%  missed 98, 99, 103, 104, 105, 106, 107, 108, 153
+rtl/receiver/rx_correct.sv                       11/   12   91.7%  missed 57
+rtl/net/net_transmit.sv                         354/  384   92.2%  missed 139, 152, 158, 159, 160, 161, 162, 163, 252, 253, 280, 281 ...
+rtl/net/eth_tx.sv                                77/   83   92.8%  missed 89, 102, 103, 104, 142, 143
+rtl/core/wfs_regs.sv                            296/  318   93.1%  missed 254, 269, 367, 525, 526, 527, 528, 529, 536, 537, 538, 539 ...
+rtl/regbus/regbus_master.sv                      68/   73   93.2%  missed 115, 116, 117, 118, 122
+rtl/core/reference_builder.sv                   255/  273   93.4%  missed 245, 246, 247, 248, 250, 288, 294, 295, 296, 299, 304, 306 ...
+rtl/regbus/regbus_ethernet_pulse.sv              16/   17   94.1%  missed 36
+rtl/regbus/regbus_receive.sv                     83/   88   94.3%  missed 203, 208, 215, 216, 217
+rtl/receiver/rx_control_sync.sv                  35/   37   94.6%  missed 59, 60
+rtl/receiver/rx_delay_step.sv                    35/   37   94.6%  missed 62, 63
+rtl/receiver/rx_framer.sv                       145/  153   94.8%  missed 105, 106, 149, 150, 151, 152, 196, 197
+rtl line coverage 5782/6063 = 95.4% (target 90%) from 33 runs, 96 lines partly reached
+```
+
+Lines read from the list, not every one: the capture writer's lines for a
+word that finds the capture FIFO full and the abort marker that follows it
+(no top-level scenario fills the FIFO; the fill peaked at 7 of 512), the
+spare register of `stream_slice` (its consumer is never stalled while a word
+arrives in these scenarios), the MAC receiver's preamble branches for a
+non-gigabit link, a preamble cut short and a preamble byte other than 0x55,
+the MAC registers' MDIO command refusals, and the camera control's error
+answers, its register reads and a false start bit on the serial receive line. These cases
+are listed in the README's known issues as not reached at the top level.
+The line numbers refer to `7155807`.
+
+`tb/top/coverage.py` was seen to fail on the same data with a target of 99%
+(`0 passed, 1 failed`, exit status 1) and on a folder without coverage data
+(`FAIL no coverage data found`).
