@@ -303,7 +303,12 @@ counts only if it is committed while still open. A reset of either side
 closes it, so the builder, which an Ethernet reset does not stop, finishes a
 cut datagram without committing it, and the next datagram starts at a record
 boundary. A drop in the processing domain toggles a flag whose synchronized
-edges are counted in TLM_DROPPED.
+edges are counted in TLM_DROPPED. The read side's valid flag is a register,
+set from the read pointer after the cycle's release and the synchronized write
+pointer, so the transmitter's release and the flag form no loop within a
+cycle (the worst RGMII transmit path of ``7155807`` seed 2, 120.80 MHz, ran
+through that loop); a datagram becomes valid one transmit cycle later than
+from the pointers directly, and a released one is never valid again.
 
 A telemetry frame is 726 bytes. Without a flood of echo requests it waits at
 most for a response, an ARP reply, an announcement and an echo reply of up to

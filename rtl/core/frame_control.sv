@@ -176,14 +176,24 @@ module frame_control #(
   logic lost_now;
   logic loss_onset;
 
+  // The output flag reaches units across the die. The unit's own logic reads
+  // a second register, which holds the inverse so that synthesis does not
+  // merge the two, and which is therefore placed with this unit.
+  logic camera_present;
+  logic lost;
+
   assign lost_now = !pll_locked || !pixel_active || watchdog_expired;
-  assign loss_onset = lost_now && !camera_lost;
+  assign lost = !camera_present;
+  assign loss_onset = lost_now && !lost;
 
   always_ff @(posedge clk_proc or posedge rst_proc) begin
-    if (rst_proc)
+    if (rst_proc) begin
       camera_lost <= 1'b0;
-    else
+      camera_present <= 1'b1;
+    end else begin
       camera_lost <= lost_now;
+      camera_present <= !lost_now;
+    end
   end
 
   // frames
@@ -331,7 +341,7 @@ module frame_control #(
     else
       link_busy_r <= link_busy;
 
-  assign watchdog_fire = camera_lost && packet_due && !launch_pending && !link_busy_r;
+  assign watchdog_fire = lost && packet_due && !launch_pending && !link_busy_r;
 
   always_ff @(posedge clk_proc or posedge rst_proc)
     if (rst_proc)
@@ -358,7 +368,7 @@ module frame_control #(
 
       if (loss_onset)
         packet_due <= 1'b1;
-      else if (!camera_lost || launch || watchdog_fire)
+      else if (!lost || launch || watchdog_fire)
         packet_due <= 1'b0;
       else if (packet_us >= watchdog_time)
         packet_due <= 1'b1;
@@ -369,7 +379,7 @@ module frame_control #(
   logic loop_closed_next;
 
   always_comb begin
-    if (camera_lost || loop_open_request)
+    if (lost || loop_open_request)
       loop_closed_next = 1'b0;
     else if (loop_close)
       loop_closed_next = 1'b1;
@@ -387,7 +397,7 @@ module frame_control #(
     end
   end
 
-  assign update_enable = loop_closed && !camera_lost;
+  assign update_enable = loop_closed && !lost;
 
   // status
   logic errors_primed;
@@ -413,8 +423,8 @@ module frame_control #(
                    refused_write,
                    launch_late,
                    overrun,
-                   camera_lost && loop_closed,
-                   camera_lost};
+                   lost && loop_closed,
+                   lost};
 
   always_ff @(posedge clk_proc or posedge rst_proc) begin
     if (rst_proc) begin
@@ -425,7 +435,7 @@ module frame_control #(
       sticky <= (sticky & ~sticky_clear) | events;
       if (good_frame)
         good_frames <= good_frames + 32'd1;
-      led <= {good_frames[8] && !camera_lost, camera_lost, loop_closed, cam_aligned};
+      led <= {good_frames[8] && !lost, lost, loop_closed, cam_aligned};
     end
   end
 

@@ -89,8 +89,10 @@ module slope_fit #(
   logic         lookup_flat_early, lookup_flat;
   logic [143:0] lookup_mask;
 
-  assign slot_subap_kind = slot_kind == KIND_SUBAP;
-  assign slot_produces   = slot_subap_kind ? slot_enabled : (slot_kind == KIND_END || slot_kind == KIND_ABORT);
+  // the kind of the record in the slot is decoded as it is taken
+  logic slot_closing;
+
+  assign slot_produces   = slot_subap_kind ? slot_enabled : slot_closing;
   assign issue_first     = slot_full && slot_produces && !slot_phase && credit;
   assign issue_second    = slot_full && slot_subap_kind && slot_phase;
   assign slot_free       = slot_full && (!slot_produces || issue_second || (!slot_subap_kind && issue_first));
@@ -160,22 +162,24 @@ module slope_fit #(
   // record taken without accept is never used, because slot_full stays low.
   always_ff @(posedge clk_proc) begin
     if (slot_open) begin
-      slot_kind    <= result_kind;
-      slot_enabled <= mask_bit;
-      slot_subap   <= result_kind == KIND_SUBAP ? result_subap : 8'd0;
-      slot_dx      <= result_dx;
-      slot_dy      <= result_dy;
-      slot_min     <= result_min;
-      slot_xm      <= result_xm;
-      slot_xp      <= result_xp;
-      slot_ym      <= result_ym;
-      slot_yp      <= result_yp;
-      slot_context <= result_context;
-      slot_overrun <= result_overrun;
+      slot_kind       <= result_kind;
+      slot_subap_kind <= result_kind == KIND_SUBAP;
+      slot_closing    <= result_kind == KIND_END || result_kind == KIND_ABORT;
+      slot_enabled    <= mask_bit;
+      slot_subap      <= result_kind == KIND_SUBAP ? result_subap : 8'd0;
+      slot_dx         <= result_dx;
+      slot_dy         <= result_dy;
+      slot_min        <= result_min;
+      slot_xm         <= result_xm;
+      slot_xp         <= result_xp;
+      slot_ym         <= result_ym;
+      slot_yp         <= result_yp;
+      slot_context    <= result_context;
+      slot_overrun    <= result_overrun;
       // shifts beyond the range cannot come from the correlator and count as edges
-      slot_edge    <= result_kind == KIND_SUBAP &&
-                      (result_dx >= 4'sd4 || result_dx <= -4'sd4 || result_dy >= 4'sd4 || result_dy <= -4'sd4);
-      slot_flat    <= result_kind == KIND_SUBAP && lookup_flat;
+      slot_edge       <= result_kind == KIND_SUBAP &&
+                         (result_dx >= 4'sd4 || result_dx <= -4'sd4 || result_dy >= 4'sd4 || result_dy <= -4'sd4);
+      slot_flat       <= result_kind == KIND_SUBAP && lookup_flat;
     end
     if (issue_first)
       slot_index <= alloc_pointer[3:0];

@@ -96,19 +96,28 @@ module net_telemetry_fifo (
             memory[{write_bin[0], write_addr}] <= write_data;
 
     // read side
+    // The valid flag is a register, set from the pointer after this cycle's
+    // release and the write pointer as synchronized up to now, so the release
+    // of the transmitter and the flag it reads form no loop within a cycle. A
+    // slot becomes valid one cycle later than from the current pointers and
+    // never earlier; a released slot is never valid again.
+    logic [1:0] read_bin_next;
+
     assign write_bin_read = from_gray(write_gray_read);
-    assign read_valid     = read_alive && write_alive_read && read_bin != write_bin_read;
+    assign read_bin_next  = read_release ? read_bin + 1'b1 : read_bin;
 
     always_ff @(posedge clk or posedge read_reset)
         if (read_reset) begin
-            read_bin  <= '0;
-            read_gray <= '0;
-            drop_seen <= 1'b0;
-            dropped   <= 1'b0;
+            read_bin   <= '0;
+            read_gray  <= '0;
+            read_valid <= 1'b0;
+            drop_seen  <= 1'b0;
+            dropped    <= 1'b0;
         end else begin
+            read_valid <= read_alive && write_alive_read && read_bin_next != write_bin_read;
             if (read_release) begin
-                read_bin  <= read_bin + 1'b1;
-                read_gray <= to_gray(read_bin + 1'b1);
+                read_bin  <= read_bin_next;
+                read_gray <= to_gray(read_bin_next);
             end
             drop_seen <= drop_toggle_read;
             dropped   <= drop_seen != drop_toggle_read;

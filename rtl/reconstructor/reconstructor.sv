@@ -210,9 +210,12 @@ module reconstructor #(
   assign start_any      = start_pair || start_drain || start_abort;
   assign slope_pop      = start_any || drop_head;
 
-  // last cycle of a pass, registered a cycle ahead
+  // last cycle of a pass, registered a cycle ahead. A pass starts only in
+  // idle or in the last cycle of a pass, where the row restarts anyway, so
+  // the start decision stays off the row, the column, the row offset and
+  // this flag.
   always_ff @(posedge clk_proc) begin
-    if (reset || start_any || pass_last)
+    if (reset || pass_last)
       pass_last <= 1'b0;
     else
       pass_last <= state != SEQ_IDLE && row == 4'd10 && (state != SEQ_PAIR || column);
@@ -233,7 +236,7 @@ module reconstructor #(
       else if (pass_last)
         state <= SEQ_IDLE;
 
-      if (start_any || pass_last || state == SEQ_IDLE) begin
+      if (pass_last || state == SEQ_IDLE) begin
         row    <= '0;
         column <= 1'b0;
       end else if (row == 4'd11) begin
@@ -244,6 +247,18 @@ module reconstructor #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // the pass ends on its row 11, which clears the row offset, so idle and
+  // every start find row and offset at 0
+  always @(posedge clk_proc)
+    if (!reset) begin
+      if (pass_last)
+        assert (row == 4'd11) else $error("a pass ends before its row 11");
+      if (state == SEQ_IDLE)
+        assert (row == 4'd0 && row_offset == '0) else $error("idle with a row or row offset left");
+    end
+`endif
 
   always_ff @(posedge clk_proc) begin
     if (start_pair) begin
@@ -262,7 +277,7 @@ module reconstructor #(
       else if (state == SEQ_PAIR && row == 4'd11)
         column_base <= column_base + 13'd1;
 
-      if (start_pair || row == 4'd11)
+      if (row == 4'd11)
         row_offset <= '0;
       else if (state != SEQ_IDLE)
         row_offset <= row_offset + 13'd224;
