@@ -119,6 +119,10 @@ Frequencies in MHz; the runtime is nextpnr's whole run, placement included.
 | `7155807` | 2 | **112.76** | 95.15 | **120.80** | 178.51 | 139.80 | 1,813 s | the correlator's reset copy as data into its input handshake, then the event count, 17 steps, 8.87 ns, 3.36 ns on the reset net, 7.21 routing |
 | `7155807` | 3 | **118.34** | 113.84 | 142.49 | 191.02 | 140.08 | 2,757 s | frame control's reset copy into the asynchronous reset of its falling-edge synchronizer, half a cycle, 4.22 ns, 3.54 routing |
 | `7155807` | 4 | **114.56** | 108.77 | 156.10 | 200.12 | 155.96 | 1,796 s | reference builder's registered word into its position counters through the sof take, 21 steps, 8.73 ns, 6.71 routing |
+| `f61f923` | 1 | **113.12** | 120.29 | 131.91 | 203.00 | 157.33 | 1,928 s | reconstructor's registered last pass count through the start decision into its row counter, 17 steps, 8.84 ns, 6.90 routing |
+| `f61f923` | 2 | stalled | | | | | stopped at 4,500 s | router1 at 41 arcs left after 2,769 s of routing, batches of up to 1,373 s |
+| `f61f923` | 3 | **108.35** | 118.16 | 131.67 | 188.18 | **130.96** | 1,752 s | fit's slot kind through the slot's free and open decode into the accept and the lookup age's reset, 15 steps, 9.23 ns, 7.47 routing; SDRAM: the store's advance chain, 7 LUTs, 7.64 ns |
+| `f61f923` | 4 | **101.10** | 125.27 | 138.08 | 185.53 | 149.28 | 1,800 s | frame control's loss flag, whose net also reaches the capture and Ethernet units, back into frame control's watchdog counter, 11 steps, 9.89 ns, 8.78 routing (2.75 ns on the flag's net) |
 
 Commit `98780df` (with `acebd06`) gives every processing unit its own
 registered copy of `rst_proc`: the single reset register had driven about
@@ -207,6 +211,15 @@ netlists is the placement's response to small changes. Commits `558d78a`,
 `bade415`, `8454aa4` and `f61f923` remove the four paths above and the SDRAM
 path of `77b1113` seed 2 (the capture store's address now follows a move one
 cycle later, from a register of its own).
+
+The netlist of `f61f923`, which removes those four paths and the SDRAM path,
+did worse (2026-12-22, four seeds beside `make sim-full` and a CI run): 101.10
+to 113.12 MHz on three seeds, each limited by yet another path (the
+reconstructor's pass start, the fit's slot decode, frame control's loss flag),
+and seed 2 stalled in router1 (41 arcs left after 2,769 s of routing) and was
+stopped at the 4,500 s limit. Commit `255d45c` removes those
+paths and the RGMII transmit path of `7155807` seed 2 (a loop between the
+telemetry FIFO's valid flag and the transmitter's release).
 
 The placement picture `placement.png` is of `77b1113`, seed 4: the correlator
 (red) fills the middle and right, the reconstructor (green) the left, the fit
