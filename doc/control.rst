@@ -114,13 +114,16 @@ Camera loss
 ~~~~~~~~~~~
 
 ``cam_pll_lock`` and ``pixel_toggle`` are asynchronous and pass through two
-flip-flops each. The lock synchronizer resets to locked and the activity
+flip-flops each. The lock passes one more register after its synchronizer, so
+that the synchronizer may sit by the PLL and the register by frame control
+(the worst processing path of ``255d45c`` seed 1 ran from the synchronizer's
+output, placed apart, into the loss logic). The lock synchronizer resets to locked and the activity
 monitor to active, so a processing reset alone never reports a loss.
 
 ========================  ==================================================  ==========================================
 Condition                 Detection                                           ``camera_lost`` rises
 ========================  ==================================================  ==========================================
-camera PLL unlocked       ``cam_pll_lock`` low                                3 cycles after the input falls
+camera PLL unlocked       ``cam_pll_lock`` low                                4 cycles after the input falls
 no pixel clock            no edge of ``pixel_toggle`` for 1,200 cycles        1,203 cycles after the last edge is seen
 watchdog expired          no good frame for WATCHDOG microseconds             ``120 x WATCHDOG + 3`` cycles after the good frame
 ========================  ==================================================  ==========================================

@@ -70,22 +70,27 @@ module frame_control #(
   // asynchronous inputs
   (* async_reg = "true" *) logic [1:0] lock_sync;
   (* async_reg = "true" *) logic [1:0] toggle_sync;
+  logic lock_held;
   logic toggle_last;
   logic toggle_edge;
 
+  // The lock passes one more register after its synchronizer, so that the
+  // synchronizer may sit by the PLL's pin and the register by this unit.
   always_ff @(posedge clk_proc or posedge rst_proc) begin
     if (rst_proc) begin
       lock_sync <= 2'b11;
+      lock_held <= 1'b1;
       toggle_sync <= 2'b00;
       toggle_last <= 1'b0;
     end else begin
       lock_sync <= {lock_sync[0], cam_pll_lock};
+      lock_held <= lock_sync[1];
       toggle_sync <= {toggle_sync[0], pixel_toggle};
       toggle_last <= toggle_sync[1];
     end
   end
 
-  assign pll_locked = lock_sync[1];
+  assign pll_locked = lock_held;
   assign toggle_edge = toggle_sync[1] ^ toggle_last;
 
   // last-word event, sampled on both clock edges

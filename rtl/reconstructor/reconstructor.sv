@@ -446,7 +446,19 @@ module reconstructor #(
   assign record_credit = records_held < 5'(RECORD_DEPTH);
   assign record_load   = record_write != record_read && (!out_valid || recon_ready);
   assign recon_valid   = out_valid && !rst_proc && !reset;
-  assign frame_done    = recon_valid && recon_ready && recon_kind != KIND_VALUE;
+  // The set control counts a frame's end from the record register without
+  // the reset gate: it clears its count in rst_proc itself, and in the cycle
+  // after rst_proc, when only the local copy is still high, no record is
+  // held, because the copy has cleared the register in the cycle before (the
+  // domain reset lasts at least two cycles). This keeps the local copy's wide
+  // net off the set control's frame counts.
+  assign frame_done    = out_valid && recon_ready && recon_kind != KIND_VALUE;
+
+`ifndef SYNTHESIS
+  always @(posedge clk_proc)
+    if (reset && !rst_proc)
+      assert (!out_valid) else $error("a record is held in the first cycle after a reset");
+`endif
 
   always_ff @(posedge clk_proc) begin
     if (tag_valid[3])

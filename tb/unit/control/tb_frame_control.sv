@@ -167,7 +167,7 @@ module tb_frame_control;
     mark = cycle;
     idle(10);
     cam_pll_lock = 1'b1;
-    expect_equal(lost_cycle, mark + 3, "loss three cycles after the unlock");
+    expect_equal(lost_cycle, mark + 4, "loss four cycles after the unlock");
     idle(300);
     last_pixel(last_cycle);
     idle(150);
