@@ -69,7 +69,10 @@ def judge(report, expected):
         constraint = figure["constraint"]
         if constraint < target * (1 - TOLERANCE):
             errors.append(f"{name}: constrained to {constraint:.2f} MHz, target {target:.2f} MHz")
-        ok = figure["achieved"] >= target * (1 - TOLERANCE) and figure["achieved"] >= constraint * (1 - TOLERANCE)
+        # the tolerance covers only the rounding of a target in the
+        # specification's table (133.33 for 133.333 MHz); the achieved figure
+        # must reach the target and the constraint in full
+        ok = figure["achieved"] >= max(target, constraint)
         rows.append((name, target, figure["achieved"], "pass" if ok else "FAIL"))
         if not ok:
             errors.append(f"{name}: {figure['achieved']:.2f} MHz against {target:.2f} MHz")
