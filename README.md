@@ -109,35 +109,61 @@ finished run, and no finished run had a hold violation.
 | `77b1113` | yes | 2 | 120.53 | 105.76 | 125.08 | **111.97** | 27 min |
 | `77b1113` | yes | 3 | **120.29** | 99.44 | 140.67 | 151.91 | 30 min |
 | `77b1113` | yes | 4 | **122.58** | 111.92 | 141.18 | 149.21 | 21 min |
+| `7155807` | yes | 1 (committed) | **111.16** | 108.57 | 136.57 | 146.09 | 28 min |
+| `7155807` | yes | 2 | **112.76** | 95.15 | **120.80** | 139.80 | 30 min |
+| `7155807` | yes | 3 | **118.34** | 113.84 | 142.49 | 140.08 | 46 min |
+| `7155807` | yes | 4 | **114.56** | 108.77 | 156.10 | 155.96 | 30 min |
+| `f61f923` | yes | 1 (committed) | **113.12** | 120.29 | 131.91 | 157.33 | 32 min |
+| `f61f923` | yes | 2 | stalled in router1 (41 arcs left after 2,769 s of routing), stopped at 4,500 s | | | | |
+| `f61f923` | yes | 3 | **108.35** | 118.16 | 131.67 | **130.96** | 29 min |
+| `f61f923` | yes | 4 | **101.10** | 125.27 | 138.08 | 149.28 | 30 min |
+| `255d45c` | yes | 1 (committed) | **110.49** | 108.38 | 141.68 | 135.80 | 32 min |
+| `255d45c` | yes | 2 | **113.77** | 112.11 | 135.19 | 147.69 | 35 min |
+| `255d45c` | yes | 3 | stalled in router1 (87 arcs left after 1,851 s of routing), stopped at 4,500 s | | | | |
+| `255d45c` | yes | 4 | **116.02** | 114.00 | 136.97 | 135.72 | 39 min |
+| `38aad8c` | yes | 1 (committed) | **121.55** | 111.81 | 142.11 | 149.01 | 41 min |
+| `38aad8c` | yes | 2 | 119.27 | 117.73 | 149.05 | **130.92** | 35 min |
+| `38aad8c` | yes | 3 | 119.89 | 121.29 | 149.84 | 142.09 | 29 min |
+| `38aad8c` | yes | 4 | **123.37** | 118.75 | **116.54** | **126.18** | 36 min |
 
-The processing clock is **not met on the committed seed**. At `77b1113`
-(the head's netlist) all four seeds routed and seeds 3 and 4 met every clock,
-hold included; the committed seed 1 missed the processing clock (112.45 MHz,
-capture report into the capture registers' access decision) and seed 2 the
-SDRAM clock (111.97 MHz, a clock enable of the capture store), so
-`make pnr-seeds` fails. Before it, one seed of `a527a04` met every clock and
-no netlist between them did. The worst processing path of five of the six
+At `38aad8c` (the netlist of the head; `bab1ca8` and later change only tools
+and records) all four seeds routed and the **committed seed 1 met every
+clock**, hold included (processing 121.55 MHz), for the first time. No second
+seed did: seeds 2 and 3 missed the processing clock by 0.61 and 0.11 MHz, and
+seed 4 met it (123.37 MHz) but missed the RGMII transmit and SDRAM clocks, so
+`make pnr-seeds` still fails. Before it, the processing clock was
+**not met on the committed seed**. At `77b1113`
+all four seeds routed and seeds 3 and 4 met every clock, hold included; the
+committed seed 1 missed the processing clock (112.45 MHz, capture report into
+the capture registers' access decision) and seed 2 the SDRAM clock
+(111.97 MHz, a clock enable of the capture store), so `make pnr-seeds` fails.
+The three netlists after it (`7155807`, `f61f923`, `255d45c`) each removed the
+worst paths of the one before and missed the processing clock on every seed
+(101.10 to 118.34 MHz), each seed on yet another path, and two seeds stalled
+in router1. Before `77b1113`, one seed of `a527a04` met every clock and no
+netlist between them did. The worst processing path of five of the six
 routed seeds of `9c19e09` and `f9dc3e3` lay inside the reconstructor's set
 control; `77b1113` stores an accepted mask word one cycle later from
 registers, which removed it.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Latency, last pixel to last command bit | at most 25 us | 11.967 us maximum (11,966.879 ns); 11.967 us (11,966.906 ns) over 773 frames of the full set | `make sim-ci` in the clean-clone CI runs at `f9dc3e3` and `77b1113` (the same figures), 73 frames of 11 scenarios; `make sim-full` at `f9dc3e3` and `77b1113` (the same figures) |
+| Latency, last pixel to last command bit | at most 25 us | 11.967 us maximum (11,966.879 ns); 11.967 us (11,966.906 ns) over 773 frames of the full set | `make sim-ci` in the clean-clone CI runs at `f9dc3e3`, `77b1113`, `7155807`, `f61f923` and `38aad8c` (the same figures), 73 frames of 11 scenarios; `make sim-full` at `f9dc3e3`, `77b1113` and `f61f923` (the same figures) |
 | Latency spread | at most one 120 MHz cycle, 8.33 ns | 4.238 ns measured (4.996 ns over the full set); derived bound 6.77 ns | the same runs; bound in the specification, "Command launch" |
-| Slopes, commands and telemetry against the model | bit exact | 15 of 15 CI scenarios pass; 33 of 33 full scenarios pass | the same runs |
+| Slopes, commands and telemetry against the model | bit exact | 15 of 15 CI scenarios pass; 33 of 33 full scenarios pass | the same runs; CI at `7155807` and `f61f923`, `make sim-full` and `make sim-coverage` (33 of 33) at `f61f923` and `7155807` |
+| Line coverage of `rtl/` by the top-level scenarios | 90% (`make sim-coverage`) | 95.4%, 5,782 of 6,063 lines | `make sim-coverage` at `7155807`, `runs/sim/coverage.md` |
 | Processing units alone | 160 MHz | all but the correlator (124.58 and 120.13 MHz) and the reconstructor (153.44 and 154.61 MHz) | `runs/timing/README.md`, `make ooc-units` at `23d2830` |
 | Units of the other domains alone | a third above their clocks | all pass, the MAC, stack and register unit together 158.96 MHz against 166 | `runs/timing/other_domains.md` |
 | Logic depth, processing domain | 8 levels | 8 levels at most (correlator 11 before) | `runs/timing/README.md` |
 | Paths between units | at most 3 levels (`make crossings`) | not met: 81 to 91 pairs above 3, deepest 8 to 9 levels; the worst paths of the full-device runs fell to 5 to 6 levels | `runs/timing/crossings.md`, netlists `1c76843` to `77b1113` |
-| Capture at minimum blanking | the camera's rate | 317.3 MB/s over 582 frames, worst FIFO fill 4 of 512 (7 in `i_capture`), refresh overhead 1.09% | `make sim-full` at `f9dc3e3`, `z_capture_582` |
+| Capture at minimum blanking | the camera's rate | 317.3 MB/s over 582 frames, worst FIFO fill 4 of 512 (7 in `i_capture`), refresh overhead 1.09% | `make sim-full` at `f9dc3e3` and `f61f923` (the same figures), `z_capture_582` |
 | Readout rate | what telemetry leaves | 110.1 MB/s of UDP payload, 108.2 to 108.9 MB/s beside telemetry | the same run and `l_telemetry_readout` |
 | Telemetry | one datagram per frame at 2,000 frames/s, none dropped during a readout | every frame packet compared with the model, 5 frames inside 2 readouts, TLM_DROPPED 0, spacing 496 to 502 us at 2,000 frames/s | `make sim-full` at `f9dc3e3`, `l_telemetry_readout` |
-| Register round trip at the pins | none set | 2.099 us for one access, 75.772 us for the longest setup packet | the same |
+| Register round trip at the pins | none set | 2.099 us for one access, 75.772 us for the longest setup packet at `f9dc3e3`; at `f61f923` 1.627 us is the shortest round trip of any scenario and 75.772 us the longest | the same; `make sim-full` at `f61f923`, every scenario |
 | Register protocol models | no error, no deadlock | 725,898 and 1,935,836 states, 54 s and 65 s | `make model`, 2026-12-21, `runs/murphi` |
-| Model tests | every rule of the specification | 426 pass | `make test-model` in the CI runs at `f9dc3e3` and `77b1113` |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 8 of 8 steps passed in 560 s (9.3 min) at `77b1113` beside four place and route runs and two simulations: test-units 162 s, sim-ci 278 s, synth 229 s beside them, plant-check 97 s. 8 of 8 in 1,093 s (18.2 min) at `f9dc3e3` on a machine shared with eight place and route runs and two simulations (load about 15 on 15 cores): test-units 345 s, sim-ci 527 s, synth 465 s beside them, plant-check 189 s. At `2663c7e` 1,585 s and at `98780df` 2,575 s before the unit benches, scenarios and plants ran side by side | `.ci/run`, 2026-12-22 |
-| Planted faults | every one caught | 6 of 6 in CI at `f9dc3e3` and `77b1113`; 31 of 31 in `make sim-plants` | the CI run at `f9dc3e3`; `make sim-plants` at `77b1113`, `f9dc3e3`, `a5db53e` and `98780df` |
+| Model tests | every rule of the specification | 426 pass | `make test-model` in the CI runs at `f9dc3e3`, `77b1113` and `38aad8c` |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 8 of 8 steps passed in 1,163 s (19.4 min) at `38aad8c` beside four place and route runs: test-units 315 s, sim-ci 579 s, synth 415 s beside them, plant-check 226 s; 8 of 8 in 1,154 s at `7155807` and 1,315 s at `f61f923`; at `255d45c` 7 of 8, plant-check failed on a planted row whose anchor line the fit's change had rewritten (fixed in `6f9df4c`). 8 of 8 steps passed in 560 s (9.3 min) at `77b1113` beside four place and route runs and two simulations: test-units 162 s, sim-ci 278 s, synth 229 s beside them, plant-check 97 s. 8 of 8 in 1,093 s (18.2 min) at `f9dc3e3` on a machine shared with eight place and route runs and two simulations (load about 15 on 15 cores): test-units 345 s, sim-ci 527 s, synth 465 s beside them, plant-check 189 s. At `2663c7e` 1,585 s and at `98780df` 2,575 s before the unit benches, scenarios and plants ran side by side | `.ci/run`, 2026-12-22 |
+| Planted faults | every one caught | 6 of 6 in CI at `f9dc3e3`, `77b1113` and `38aad8c`; 31 of 31 in `make sim-plants` | the CI runs; `make sim-plants` at `f61f923`, `77b1113`, `f9dc3e3`, `a5db53e` and `98780df` |
 | Slope noise, 1,000 e- a pixel, 10 e- read | none set | 0.126 px RMS | `runs/slope_noise` |
 
 Utilization per unit from `make utilization` (synthesis with the unit
@@ -165,11 +191,27 @@ MULT18X18D of 156, 4 EHXPLLL of 4, 8 global buffers and 93 pins.
 
 ## Known issues
 
-1. The processing clock misses 120 MHz on the committed seed. At `77b1113`
+1. `make pnr-seeds` fails: it needs the committed seed and one other to meet
+   every clock. At `38aad8c` the committed seed 1 meets every clock
+   (121.55 MHz), seeds 2 and 3 reach 119.27 and 119.89 MHz (the correlator's
+   event queue flag through its input handshake, and the reconstructor's
+   record count into its read bank, 19 to 21 steps with 6.4 to 6.5 ns of
+   routing), and seed 4 meets 120 MHz but misses the RGMII transmit and SDRAM
+   clocks (item 12). Until `bab1ca8` the timing summary accepted a figure
+   0.5% below its target; it would have passed seed 3, and no recorded pass
+   relied on it. Earlier, the processing clock missed 120 MHz on the
+   committed seed. At `77b1113`
    seeds 3 and 4 met every clock (120.29 and 122.58 MHz), seed 1, the
    committed seed, reached 112.45 MHz (capture report into the capture
    registers' access decision, 10 steps, 7.06 ns of routing) and seed 2 met
-   the processing clock but missed the SDRAM clock (item 12). Before it,
+   the processing clock but missed the SDRAM clock (item 12). The netlists
+   `7155807`, `f61f923` and `255d45c` removed each reported path (the capture
+   registers' check, the capture store's address, the correlator's pass end
+   and input reset, the reference builder's position, frame control's
+   falling-edge reset and loss flag, the fit's slot decode, the
+   reconstructor's pass start) and reached only 101.10 to 118.34 MHz on the
+   ten seeds that routed, every seed limited by a different path with 6.7 to
+   8.8 ns of routing. Before `77b1113`,
    commit `a527a04`
    met every clock on seed 2 (121.76 MHz, no hold violation), but the same
    netlist reached 98.36 and 113.82 MHz on seeds 1 and 4 and stalled on
@@ -200,8 +242,10 @@ MULT18X18D of 156, 4 EHXPLLL of 4, 8 global buffers and 93 pins.
    on all four seeds. A router2 congestion map put the overuse on the lanes
    and, out of proportion, on the calibration table. A stalled seed is stopped
    after 4,500 s and counts as failed, so a netlist that routes on some seeds
-   only cannot be released. `77b1113` routed all four seeds in 20 to 30
-   minutes. The cause of the stalls at a few hundred arcs has not been found.
+   only cannot be released. `77b1113` and `7155807` routed all four seeds in
+   20 to 46 minutes; `f61f923` seed 2 (41 arcs left after 2,769 s of
+   routing) and `255d45c` seed 3 stalled again. The cause of the stalls at a
+   few hundred arcs has not been found.
 3. The correlator alone reaches 124.58 and 120.13 MHz against 160 MHz on two
    seeds: about a thousand endpoints miss, spread over its 28,000 flip-flops,
    with no single path to fix. The reconstructor alone reaches 153.44 and
@@ -233,19 +277,32 @@ MULT18X18D of 156, 4 EHXPLLL of 4, 8 global buffers and 93 pins.
 10. The frame in progress at a processing reset is cut at the receiver's
     capture port without an abort and is not stored; a capture goes on with
     the next frame. A processing and an SDRAM reset together lose the count,
-    and after an Ethernet reset one readout line may be sent twice.
+    and after an Ethernet reset one readout line may be sent twice. The
+    reconstructor's set control counts a frame's end without the reset gate
+    (`38aad8c`), which relies on a processing reset of at least two cycles;
+    the assertion that no record is held in the first cycle after a reset was
+    not seen to fail: neither the reconstructor's unit bench nor the
+    top-level reset scenarios (`f_resets`, `r_reset_processing_by_register`)
+    hold a record at a reset, and a planted record register that keeps its
+    record through the reset passed both.
 11. The stack's request buffer holds one register datagram, so a second one
     that arrives while the first is passed on is dropped and counted in
     NET_DROP_BUSY. The host retries it.
 12. Network units together (MAC, stack, register unit) reach 158.96 MHz out of
     context against 166 MHz. The RGMII transmit clock missed 125 MHz on two
     full-device runs (`ff898ee` seed 1, 118.64 MHz; `f9dc3e3` seed 4,
-    118.05 MHz) and passed on the others. The SDRAM clock missed 133.33 MHz on
-    eleven of the routed seeds since `a527a04` (108.35 to 131.82 MHz), last on
-    `f9dc3e3` seed 4 (122.73 MHz), and on `77b1113` seed 2 (111.97 MHz, the
-    capture store's restart enable into `frame_base`, 8.18 ns of routing). The
-    limiting paths of the two `f9dc3e3` seed 4 misses were not read before
-    their machine was replaced.
+    118.05 MHz) and `7155807` seed 2 (120.80 MHz, the telemetry FIFO's valid
+    flag and the transmitter's release in one loop, registered in `255d45c`)
+    and passed on the others. The SDRAM clock missed 133.33 MHz on eleven of
+    the routed seeds since `a527a04` (108.35 to 131.82 MHz), last on
+    `f9dc3e3` seed 4 (122.73 MHz), on `77b1113` seed 2 (111.97 MHz, the
+    capture store's move into the frame base's enable, 8.18 ns of routing,
+    moved off in `bade415`) and on `f61f923` seed 3 (130.96 MHz, the store's
+    chain of advance conditions, 7 LUTs), and on `38aad8c` seeds 2 and 4
+    (130.92 and 126.18 MHz, the same chain, 17 steps) where seed 4 also
+    missed the RGMII transmit clock (116.54 MHz, the transmitter's readout
+    line flag into its readout room flag). The limiting paths of the two
+    `f9dc3e3` seed 4 misses were not read before their machine was replaced.
 13. The capture FIFO's true fill reached 7 entries in `i_capture` at
     `f9dc3e3`, the 7 derived in the capture chapter, far inside its 512.
 14. Line coverage of the top-level scenarios (`make sim-coverage` at

@@ -123,6 +123,14 @@ Frequencies in MHz; the runtime is nextpnr's whole run, placement included.
 | `f61f923` | 2 | stalled | | | | | stopped at 4,500 s | router1 at 41 arcs left after 2,769 s of routing, batches of up to 1,373 s |
 | `f61f923` | 3 | **108.35** | 118.16 | 131.67 | 188.18 | **130.96** | 1,752 s | fit's slot kind through the slot's free and open decode into the accept and the lookup age's reset, 15 steps, 9.23 ns, 7.47 routing; SDRAM: the store's advance chain, 7 LUTs, 7.64 ns |
 | `f61f923` | 4 | **101.10** | 125.27 | 138.08 | 185.53 | 149.28 | 1,800 s | frame control's loss flag, whose net also reaches the capture and Ethernet units, back into frame control's watchdog counter, 11 steps, 9.89 ns, 8.78 routing (2.75 ns on the flag's net) |
+| `255d45c` | 1 | **110.49** | 108.38 | 141.68 | 172.71 | 135.80 | 1,945 s | the camera PLL lock's synchronizer output, placed apart, into frame control's loss logic and a counter, 11 steps, 9.05 ns, 7.94 routing |
+| `255d45c` | 2 | **113.77** | 112.11 | 135.19 | 170.04 | 147.69 | 2,121 s | the reconstructor's local reset copy through the record handshake's gate into the set control's in-flight counts, 19 steps, 8.79 ns, 6.95 routing |
+| `255d45c` | 3 | stalled | | | | | | router1 at 87 arcs left after 1,851 s of routing, batches of up to 462 s |
+| `255d45c` | 4 | **116.02** | 114.00 | 136.97 | 180.80 | 135.72 | 2,321 s | as seed 2, 8.62 ns, 6.78 routing |
+| `38aad8c` | 1 | 121.55 | 111.81 | 142.11 | 173.46 | 149.01 | 2,448 s | every clock met; worst processing path the reconstructor's record read pointer into its read bank, 21 steps, 8.23 ns, 6.37 routing |
+| `38aad8c` | 2 | **119.27** | 117.73 | 149.05 | 195.20 | **130.92** | 2,106 s | the correlator's event queue full flag through its input handshake back into itself, 21 steps, 8.38 ns, 6.37 routing; SDRAM: the store's advance chain into its entry, 17 steps, 7.64 ns, 5.98 routing |
+| `38aad8c` | 3 | **119.89** | 121.29 | 149.84 | 171.88 | 142.09 | 1,722 s | the reconstructor's record allocation count into its read bank, 19 steps, 8.34 ns, 6.49 routing |
+| `38aad8c` | 4 | 123.37 | 118.75 | **116.54** | 169.61 | **126.18** | 2,187 s | RGMII transmit: the transmitter's readout line flag into its readout room flag, 13 steps, 8.58 ns, 7.29 routing; SDRAM: the store's advance chain, 17 steps, 7.92 ns, 6.27 routing |
 
 Commit `98780df` (with `acebd06`) gives every processing unit its own
 registered copy of `rst_proc`: the single reset register had driven about
@@ -219,15 +227,53 @@ reconstructor's pass start, the fit's slot decode, frame control's loss flag),
 and seed 2 stalled in router1 (41 arcs left after 2,769 s of routing) and was
 stopped at the 4,500 s limit. Commit `255d45c` removes those
 paths and the RGMII transmit path of `7155807` seed 2 (a loop between the
-telemetry FIFO's valid flag and the transmitter's release).
+telemetry FIFO's valid flag and the transmitter's release). On its netlist
+(2026-12-22, beside a CI run and `make sim-full`) seeds 1, 2 and 4 reached
+110.49, 113.77 and 116.02 MHz and seed 3 stalled in router1; the limiting
+paths were the camera PLL lock's synchronizer into frame control and the
+reconstructor's local reset copy into its set control. Commit `38aad8c`
+registers the lock once more after its synchronizer and takes the reset gate
+off the set control's frame count.
 
-The placement picture `placement.png` is of `77b1113`, seed 4: the correlator
+On the netlist of `38aad8c` (2026-12-22, four seeds side by side beside a CI
+run) all four seeds routed, in 1,722 to 2,448 s, and the committed seed 1
+met every clock, hold included (processing 121.55 MHz), for the first time.
+No other seed met every clock: seeds 2 and 3 missed the processing clock by
+0.61 and 0.11 MHz (119.27 and 119.89 MHz), seed 2 the SDRAM clock too, and
+seed 4 met the processing clock (123.37 MHz) but missed the RGMII transmit
+clock (116.54 MHz) and the SDRAM clock (126.18 MHz). `make pnr-seeds`
+therefore fails. The SDRAM misses of seeds 2 and 4 both lie on the capture
+store's chain of advance conditions (17 steps), the one SDRAM path that has
+limited three seeds of the last two netlists.
+
+The summary tool accepted an achieved frequency 0.5% below its target; it
+would have passed seed 3 at 119.89 MHz. Commit `bab1ca8` makes it require the
+target and the constraint in full, and the excerpt below is of the corrected
+tool. No pass recorded in this file or the README lay inside that tolerance.
+
+The placement picture `placement.png` is of `38aad8c`, seed 1, the committed
+seed: the arrangement is that of `77b1113` seed 4 described next. The picture
+before it was of `77b1113`, seed 4: the correlator
 (red) fills the middle and right, the reconstructor (green) the left, the fit
 (blue) and the capture store and SDRAM controller (teal, navy) the top, the
 calibration table (magenta) a block RAM row across the top third, and the
 Ethernet stack and register unit (purple, lime, cyan) the bottom left. The
 pictures before it were of `f9dc3e3` and `4ec1cfb`, seed 4 each, with the same
 arrangement.
+
+Excerpt of the seed comparison at `38aad8c` (`tools/timing_summary.py` of
+`bab1ca8` on the four reports of `make pnr-seeds`, MHz):
+
+```
+clock                  target      seed1      seed2      seed3      seed4
+clk_pixel               80.00     111.81     117.73     121.29     118.75
+clk_proc               120.00     121.55    119.27!    119.89!     123.37
+clk_rgmii_tx           125.00     142.11     149.05     149.84    116.54!
+eth_rxc                125.00     173.46     195.20     171.88     169.61
+clk_sdram              133.33     149.01    130.92!     142.09    126.18!
+seed results: seed1 pass, seed2 FAIL, seed3 FAIL, seed4 FAIL
+error: the committed seed and at least one other seed must meet every clock
+```
 
 Excerpt of `make pnr-seeds` at `77b1113` (`tools/timing_summary.py`, MHz):
 
