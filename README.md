@@ -155,7 +155,7 @@ registers, which removed it.
 | Processing units alone | 160 MHz | all but the correlator (124.58 and 120.13 MHz) and the reconstructor (153.44 and 154.61 MHz) | `runs/timing/README.md`, `make ooc-units` at `23d2830` |
 | Units of the other domains alone | a third above their clocks | all pass, the MAC, stack and register unit together 158.96 MHz against 166 | `runs/timing/other_domains.md` |
 | Logic depth, processing domain | 8 levels | 8 levels at most (correlator 11 before) | `runs/timing/README.md` |
-| Paths between units | at most 3 levels (`make crossings`) | not met: 81 to 91 pairs above 3, deepest 8 to 9 levels; the worst paths of the full-device runs fell to 5 to 6 levels | `runs/timing/crossings.md`, netlists `1c76843` to `77b1113` |
+| Paths between units | at most 3 levels (`make crossings`) | not met: 77 to 91 pairs above 3, deepest 8 to 9 levels; the worst paths of the full-device runs fell to 5 to 6 levels | `runs/timing/crossings.md`, netlists `1c76843` to `255d45c` |
 | Capture at minimum blanking | the camera's rate | 317.3 MB/s over 582 frames, worst FIFO fill 4 of 512 (7 in `i_capture`), refresh overhead 1.09% | `make sim-full` at `f9dc3e3` and `f61f923` (the same figures), `z_capture_582` |
 | Readout rate | what telemetry leaves | 110.1 MB/s of UDP payload, 108.2 to 108.9 MB/s beside telemetry | the same run and `l_telemetry_readout` |
 | Telemetry | one datagram per frame at 2,000 frames/s, none dropped during a readout | every frame packet compared with the model, 5 frames inside 2 readouts, TLM_DROPPED 0, spacing 496 to 502 us at 2,000 frames/s | `make sim-full` at `f9dc3e3`, `l_telemetry_readout` |
@@ -252,7 +252,7 @@ MULT18X18D of 156, 4 EHXPLLL of 4, 8 global buffers and 93 pins.
    154.61 MHz, limited by block RAM outputs without their output register
    (the synthesis front end refuses REGMODE on an inferred DP16KD).
 4. The paths between units do not meet the bound of three logic levels that
-   `make crossings` checks (81 to 91 pairs above it, deepest 8 to 9 levels,
+   `make crossings` checks (77 to 91 pairs above it, deepest 8 to 9 levels,
    `runs/timing/crossings.md`); the routed worst paths between units fell to
    5 to 6 levels.
 5. The SDRAM read and command margins at the assumed worst corners are 0.29

@@ -21,10 +21,19 @@ synthesized by `make synth` of its commit on 2026-12-22.
 | `2663c7e` | 330 | 8.00 | 82 | 22 |
 | `a5db53e` | 327 | 9.00 | 88 | 25 |
 | `77b1113` | 320 | 8.00 | 81 | not counted |
+| `7155807` | 324 | 8.00 | 78 | not counted |
+| `f61f923` | 337 | 8.00 | 87 | not counted |
+| `255d45c` | 316 | 8.00 | 77 | not counted |
 
 More pairs are joined from `98780df` on because every reset copy and the new
 slice count as units of their own. The counts move with each synthesis by a
 few pairs, so they show the structure, not a trend.
+
+At `255d45c` the capture report to the capture registers, nine levels at
+`a5db53e` and eight at `7155807`, is at seven; the deepest pairs are the
+pixel slice and the correlator's input reset copy into the correlator's input
+decode and the reconstructor's reset copy into its set control (8.00). The
+netlist of `38aad8c` was not run through `make crossings`.
 
 The pairs that the full-device runs named as worst paths fell below their
 earlier depth:
