@@ -106,7 +106,9 @@ register on each side of the multiplier.
 The readout of a frame starts 9 cycles after its drain pass and reads the
 banks in increasing ``i``, one output a cycle. It sends the 96 value records
 and then the frame end record through a 16-entry record memory, and it waits
-while ``recon_ready`` holds the memory full. A frame end or abort waits in the
+while ``recon_ready`` holds 15 records in the memory. The wait is decided from
+a register that compares the memory's pointers a cycle earlier, so one entry
+stays free. A frame end or abort waits in the
 FIFO until the previous readout has issued all its reads, so a frame's records
 are never interleaved with another's. The next frame's pairs are accumulated
 while a readout runs.

@@ -107,6 +107,7 @@ module capture_store (
 
     logic        in_frame, at_last, take, space, store_word, frame_end, frame_broken, rewind;
     logic        restart_due, restart;
+    logic        open_seen;
     logic [14:0] word_index;
     logic [3:0]  a_count;
     logic        a_final, a_last, move, moved, moved_final;
@@ -130,7 +131,7 @@ module capture_store (
     assign frame_end     = store_word && entry_word && entry_last && at_last;
     assign frame_broken  = store_word && entry_word && entry_last != at_last;
     assign rewind        = in_frame && ((entry_valid && accepting && (entry_abort || (entry_sof && space)))
-                                        || frame_broken || !fifo_open);
+                                        || frame_broken || !open_seen);
 
     // a frame counts when the data of its last burst are out
     logic [WRITE_DONE-1:0] final_age, last_age;
@@ -188,6 +189,7 @@ module capture_store (
             acted        <= 1'b0;
             moved        <= 1'b0;
             moved_final  <= 1'b0;
+            open_seen    <= 1'b0;
             act_arm      <= 1'b0;
             act_read     <= 1'b0;
             act_end      <= 1'b0;
@@ -217,7 +219,7 @@ module capture_store (
             end
             if (advance)
                 entry_valid <= held;
-            if (!fifo_open) begin
+            if (!open_seen) begin
                 held        <= 1'b0;
                 spare       <= 1'b0;
                 entry_valid <= 1'b0;
@@ -227,6 +229,13 @@ module capture_store (
             // register of its own, so the move's wide enable stays off it.
             moved       <= move;
             moved_final <= move && a_final;
+
+            // The FIFO's open flag is a gate of two flip-flops that sit with
+            // the FIFO's read side; the store reads it a cycle later from a
+            // register of its own. The FIFO offers no word in the cycle after
+            // it closes, and its first word after it opens comes a cycle after
+            // the flag, so the store sees the same words as before.
+            open_seen   <= fifo_open;
 
             if (move) begin
                 a_final <= 1'b0;

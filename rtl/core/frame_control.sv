@@ -354,14 +354,27 @@ module frame_control #(
     else
       watchdog_launch <= watchdog_fire;
 
+  // The spacing count restarts from a register a cycle after its cause, at
+  // the count that it would have reached by then, so the wide enable of the
+  // two counters starts at a flip-flop. In that cycle the old count is still
+  // there and must not make a packet due; a packet after a restart falls due
+  // only at the end of at least one microsecond (WATCHDOG is 1 or more).
+  logic packet_restart;
+
+  always_ff @(posedge clk_proc or posedge rst_proc)
+    if (rst_proc)
+      packet_restart <= 1'b0;
+    else
+      packet_restart <= loss_onset || launch || watchdog_fire;
+
   always_ff @(posedge clk_proc or posedge rst_proc) begin
     if (rst_proc) begin
       packet_prescale <= '0;
       packet_us <= '0;
       packet_due <= 1'b0;
     end else begin
-      if (loss_onset || launch || watchdog_fire) begin
-        packet_prescale <= '0;
+      if (packet_restart) begin
+        packet_prescale <= 7'd1;
         packet_us <= '0;
       end else if (packet_prescale == 7'(CYCLES_PER_US - 1)) begin
         packet_prescale <= '0;
@@ -375,7 +388,7 @@ module frame_control #(
         packet_due <= 1'b1;
       else if (!lost || launch || watchdog_fire)
         packet_due <= 1'b0;
-      else if (packet_us >= watchdog_time)
+      else if (packet_us >= watchdog_time && !packet_restart)
         packet_due <= 1'b1;
     end
   end

@@ -377,6 +377,28 @@ module correlator
   logic [3:0] count_next;
   logic [2:0] slots_next;
 
+  // The full flags are decided from the levels without this cycle's push and
+  // allocation, which depend on the handshake, and the handshake only picks
+  // one of the two results. Outside the rewind cycle the queues change by at
+  // most one entry each way.
+  logic [3:0] count_kept;
+  logic [2:0] slots_kept;
+  logic       events_full_next;
+  logic       slots_full_next;
+
+  assign count_kept = event_count - 4'(event_pop);
+  assign slots_kept = slots_used - 3'(prep_release);
+
+  always_comb begin
+    if (abort_pending) begin
+      events_full_next = count_next == 4'(EVENT_DEPTH);
+      slots_full_next = slots_next == 3'd4;
+    end else begin
+      events_full_next = push_row ? count_kept == 4'(EVENT_DEPTH - 1) : count_kept == 4'(EVENT_DEPTH);
+      slots_full_next = allocate ? slots_kept == 3'd3 : slots_kept == 3'd4;
+    end
+  end
+
   always_comb begin
     if (abort_pending) begin
       count_next = event_count - event_rewind + 4'd1;
@@ -490,11 +512,18 @@ module correlator
       if (event_pop)
         event_read <= event_read + 3'd1;
       event_count <= count_next;
-      events_full <= count_next == 4'(EVENT_DEPTH);
+      events_full <= events_full_next;
       slots_used <= slots_next;
-      slots_full <= slots_next == 3'd4;
+      slots_full <= slots_full_next;
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk_proc)
+    if (!rst_input)
+      assert (events_full == (event_count == 4'(EVENT_DEPTH)) && slots_full == (slots_used == 3'd4))
+        else $error("a queue full flag differs from its level");
+`endif
 
   // reference buffer, two halves of 144 words
   (* no_rw_check *) logic [13:0] reference_memory [512];

@@ -502,10 +502,29 @@ module net_transmit (
     assign finish      = state == FINISH;
     assign source_take = transfer && take_next;
 
+    // Whether a readout line has no destination is registered in every cycle.
+    // A line is loaded only in the cycle after an idle cycle that starts it,
+    // and in that idle cycle the slot, its first-line flag, the held flag and
+    // the active settings already have the values that the load sees: the
+    // slot turns only in FINISH or LOAD, a granted slot is full and is not
+    // written, and the settings change only in an idle cycle that starts
+    // nothing. The flag from the settings block, placed apart, thus reaches
+    // the slot flags through a register.
+    logic readout_stop;
+
+    always_ff @(posedge clk)
+        readout_stop <= readout_first ? telemetry_ip_none : readout_none;
+
     assign readout_first = readout_first_line[send_slot] || !readout_held;
     assign readout_free  = (finish && source == SOURCE_READOUT)
-                           || (state == LOAD && source == SOURCE_READOUT
-                               && (readout_first ? telemetry_ip_none : readout_none));
+                           || (state == LOAD && source == SOURCE_READOUT && readout_stop);
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (state == LOAD && source == SOURCE_READOUT)
+            assert (readout_stop == (readout_first ? telemetry_ip_none : readout_none))
+                else $error("the registered readout destination flag is stale at a load");
+`endif
 
     always_ff @(posedge clk or posedge rst)
         if (rst) begin
@@ -605,7 +624,7 @@ module net_transmit (
                             frame_port        <= readout_first ? readout_port : readout_held_port;
                             frame_total       <= 16'(28 + READOUT_BYTES);
                             payload_bytes     <= 11'(READOUT_BYTES);
-                            if (readout_first ? telemetry_ip_none : readout_none) begin
+                            if (readout_stop) begin
                                 state     <= IDLE;
                                 idle_wait <= 1'b1;
                             end

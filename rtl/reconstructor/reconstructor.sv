@@ -442,8 +442,25 @@ module reconstructor #(
   logic                record_load;
   logic                out_valid;
 
+  // The credit is a register, computed from the records held before this
+  // cycle's read is issued: with fewer than RECORD_DEPTH - 1 held, one more
+  // read still finds its place, so the memory holds at most 15 records that
+  // wait on recon_ready. The pointer compare stays off the read issue and its
+  // bank counter.
   assign records_held  = record_alloc - record_read;
-  assign record_credit = records_held < 5'(RECORD_DEPTH);
+
+  always_ff @(posedge clk_proc) begin
+    if (reset)
+      record_credit <= 1'b0;
+    else
+      record_credit <= records_held < 5'(RECORD_DEPTH - 1);
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk_proc)
+    if (!reset && (issue_value || issue_final))
+      assert (records_held < 5'(RECORD_DEPTH)) else $error("a read issued into a full record memory");
+`endif
   assign record_load   = record_write != record_read && (!out_valid || recon_ready);
   assign recon_valid   = out_valid && !rst_proc && !reset;
   // The set control counts a frame's end from the record register without
