@@ -570,8 +570,11 @@ PLANTS = [
      "if (in_frame && !(pix_sof && !pix_abort))\n          frame_overrun <= 1'b0;",
      "frame end carries the overrun"),
     ("queue_depth", "rtl/correlator/correlator.sv",
-     "slots_full <= slots_next == 3'd4;", "slots_full <= slots_next == 3'd1;",
+     "wire queue_full = at_line_start && slots_full;", "wire queue_full = at_line_start && slots_used != 3'd0;",
      "no stall at the minimum blanking"),
+    ("full_flag", "rtl/correlator/correlator.sv",
+     "events_full_next = count_next == 4'(EVENT_DEPTH);", "events_full_next = count_next == 4'(EVENT_DEPTH - 1);",
+     "events_full: testbench protocol checks"),
     ("swap_row", "rtl/correlator/correlator.sv",
      "prep_count == 4'd0 && prep_event.first && ref_pending", "prep_count == 4'd0 && ref_pending",
      "ref_active changes"),
@@ -640,7 +643,7 @@ def run_plants(args):
         run_case("main", main_plan(), images, references, binary, plant_root, args.seed, require_edges=True)
         if name in ("lazy_flush",):
             run_case("flush", flush_plan(), images, references, binary, plant_root, args.seed + 2)
-        if name in ("sof_slot", "sof_mark", "events_wait", "overrun_flag"):
+        if name in ("sof_slot", "sof_mark", "events_wait", "overrun_flag", "full_flag"):
             run_case("sof_full", sof_full_plan(), images, references, binary, plant_root, args.seed + 3)
             run_case("sof_wait", sof_wait_plan(), images, references, binary, plant_root, args.seed + 4)
             run_case("events_full", events_full_plan(), images, references, binary, plant_root, args.seed + 5)
