@@ -598,6 +598,16 @@ The FIFO now reads ahead into its own four-word buffer on a registered room
 flag, and the store engine takes words from that buffer, so the chain ends at
 registers of the FIFO.
 
+On ``38aad8c`` seeds 2 and 4 the SDRAM clock missed again (130.92 and
+126.18 MHz) on the store's chain of advance conditions (17 steps), which began
+with 1.7 to 2.0 ns of route to a gate beside the FIFO's read side and 1.9 ns
+back: the FIFO's open flag is the AND of two flip-flops of the FIFO, and
+synthesis had merged it into the first gate of the chain. The store now reads
+the flag from a register of its own, a cycle later. The FIFO offers no word in
+the cycle after it closes, and its first word after it opens comes a cycle
+after the flag, so a word taken in the cycle in which the FIFO closes is
+dropped a cycle later with the others, and the frame is discarded as before.
+
 Verification
 ------------
 

@@ -280,7 +280,13 @@ kind. A watchdog packet that falls due while a frame launch is pending (from
 ``frame_last`` to ``launch``) or a packet is being sent waits until both have
 ended. The frame packet restarts the period, so packets never overlap and the
 link is never silent for longer than the watchdog time while the camera is
-lost.
+lost. The spacing count restarts from a register one cycle after its cause
+(loss, launch or watchdog packet), loaded with the count that it would have
+reached by then, and in that cycle the old count cannot make a packet due, so
+the spacing is unchanged. The worst path of ``38aad8c`` seed 4 ran from the
+loss flag through the packet condition into the count's enable, over 6.3 ns of
+route. The command link bench fails on the spacing when the gate of the
+restart cycle is left out.
 
 Register file
 -------------

@@ -40,7 +40,15 @@ flags computed from the next position and the next queue levels: the next word
 opens a line, closes a line, closes the frame, all four slots are taken, and
 eight events are queued. The decode of the word taken (row end, wrong last
 marker, slot allocation) therefore starts from these flags and no longer runs
-through the stall logic.
+through the stall logic. The two full flags are computed from the queue levels
+without the cycle's own push and allocation, for the cases with and without
+them, and the push or the allocation only selects one of the two results; in
+the rewind cycle no word is taken and the levels decide alone. The worst path
+of ``38aad8c`` seed 2 (119.27 MHz, 21 steps) ran from the event queue's full
+flag through the handshake and the level's adder back into the flag. The unit
+bench asserts in every cycle that each full flag equals its level's compare,
+and the assertion was seen to fail with a planted rewind-cycle flag
+(``full_flag`` in the bench's plant list).
 
 A word that aborts a frame (an abort or sof word inside a frame, a last marker
 off word 28,800, or word 28,800 without one) pushes no event in its own cycle.

@@ -219,7 +219,12 @@ extreme coefficients with extreme slopes, the rounding ties of ``c_i``, frames
 of 0, 1, 3 and 112 pairs, a pair with ``e = 112``, swap requests in the cycle
 before a frame start and in its cycle, a request held by a mask write, refused
 sets and writes, back-to-back frames, aborts, stalls on both streams, a full
-FIFO, a reset in traffic and writes in the first cycle after it.
+FIFO, a reset in traffic and writes in the first cycle after it, and a reset
+while the output register holds a record and the record memory is full,
+followed by a frame. The bench asserts that no record is held in the first
+cycle after a reset (the set control counts a frame's end from the record
+register without the reset gate); with the output register planted to keep
+its record through the reset, the assertion fails.
 
 ``--seed`` chooses the stimulus and ``--rtl`` a directory of sources to test in
 place of ``rtl/fit`` or ``rtl/reconstructor``. A missing source, a failed
@@ -251,3 +256,13 @@ The whole reconstructor misses 160 MHz on the path from a coefficient block to
 its fabric register. A DP16KD without its output register takes 4.26 ns from
 clock to output, which leaves 1.9 ns at 160 MHz, and the heap placer routes 2.0
 to 2.3 ns. At 120 MHz the path has about 2 ns to spare.
+
+On the whole device the worst processing path of ``38aad8c`` seeds 1 and 3
+(8.23 and 8.34 ns) ran from the record memory's pointers through their
+difference, the read issue and the bank counter, with 2.4 to 3.0 ns of route
+to the bank counter beside the bank select. The credit of the record memory is
+now a register, computed from the pointers before the cycle's read is issued:
+it allows a read while fewer than 15 records are held, so one more read always
+finds its place and one of the 16 entries stays free. The unit bench asserts
+that no read is issued into a full memory, and the assertion was seen to fail
+with the credit planted at 17.

@@ -197,7 +197,18 @@ cycles after the last byte at the earliest, while the MAC still sends the FCS.
 
 A readout line whose destination is none (IP address 0) is granted like any
 other. In the load cycle its buffer is freed instead, nothing is sent, and the
-line is counted in READOUT_DROPPED instead of READOUT_SENT.
+line is counted in READOUT_DROPPED instead of READOUT_SENT. Whether the line
+has no destination is registered in every cycle from the slot's first-line
+flag, the held destination and the active settings. A load always follows an
+idle cycle that starts it, and none of these changes at the end of that cycle:
+the slot turns only in the finish or load cycle of a readout line, a granted
+slot is full and is not written, and the settings change only in an idle cycle
+that starts nothing. The unit bench asserts at every readout load that the
+register equals the flag computed in that cycle; the assertion was seen to fail
+with the register taken from the held destination alone. The worst RGMII
+transmit path of ``38aad8c`` seed 4 (116.54 MHz) ran from the slot's flag
+through the active settings' flag, placed with the settings, back into the
+slot flags, with 6.3 ns of route.
 
 ``response_sent`` is pulsed in the first cycle after the last byte of a
 response in which ``tx_busy`` is low, which is after the FCS and the

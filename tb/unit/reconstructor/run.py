@@ -228,6 +228,15 @@ def build(seed):
     t = max(t, after + 50)
     t = sc.frame_at(t, 112)
     t = sc.frame_at(t, 112)
+
+    # a reset while the output register holds a record and the record memory
+    # is full, and a frame after it
+    sc.event(t - 300, "ready", 1000)
+    t = sc.frame_at(t, 112)
+    held_reset = t + 200
+    sc.reset(held_reset, 3)
+    sc.event(held_reset + 3, "ready", 0)
+    t = sc.frame_at(max(t, held_reset + 50), 112)
     return sc, t + 1000
 
 

@@ -279,12 +279,13 @@ MULT18X18D of 156, 4 EHXPLLL of 4, 8 global buffers and 93 pins.
     the next frame. A processing and an SDRAM reset together lose the count,
     and after an Ethernet reset one readout line may be sent twice. The
     reconstructor's set control counts a frame's end without the reset gate
-    (`38aad8c`), which relies on a processing reset of at least two cycles;
-    the assertion that no record is held in the first cycle after a reset was
-    not seen to fail: neither the reconstructor's unit bench nor the
-    top-level reset scenarios (`f_resets`, `r_reset_processing_by_register`)
-    hold a record at a reset, and a planted record register that keeps its
-    record through the reset passed both.
+    (`38aad8c`), which relies on a processing reset of at least two cycles.
+    The reconstructor's unit bench now resets it while a record is held and
+    the record memory is full, and its assertion that no record is held in
+    the first cycle after a reset fails with a planted record register that
+    keeps its record through the reset; the top-level reset scenarios
+    (`f_resets`, `r_reset_processing_by_register`) still hold no record at a
+    reset.
 11. The stack's request buffer holds one register datagram, so a second one
     that arrives while the first is passed on is dropped and counted in
     NET_DROP_BUSY. The host retries it.
