@@ -202,7 +202,18 @@ module reference_builder (
 
   assign start_cycle = start_delay != 2'b00;
 
-  wire collecting = phase == COLLECT && accepted != frames_wanted;
+  // Whether all wanted frames are accepted is registered with the count, so
+  // the slot logic starts from a flip-flop and not from the count's compare.
+  logic reached;
+
+  wire collecting = phase == COLLECT && !reached;
+
+`ifndef SYNTHESIS
+  always @(posedge clk_proc)
+    if (phase == COLLECT)
+      assert (reached == (accepted == frames_wanted))
+        else $error("the registered end of the collection differs from the count");
+`endif
   wire [1:0] slot_free = {slot_state[1] == FREE, slot_state[0] == FREE};
   wire [1:0] slot_wait = {slot_state[1] == WAIT, slot_state[0] == WAIT};
   wire [1:0] slot_good = {slot_state[1] == GOOD, slot_state[0] == GOOD};
@@ -271,10 +282,12 @@ module reference_builder (
       fill_slot <= 1'b0;
       fill_count <= '0;
       accepted <= '0;
+      reached <= 1'b0;
     end else if (phase != COLLECT) begin
       slot_state <= {FREE, FREE};
       filling <= 1'b0;
       accepted <= '0;
+      reached <= 1'b0;
     end else begin
       if (hold_write)
         fill_count <= fill_count + 7'd1;
@@ -306,8 +319,10 @@ module reference_builder (
           slot_state[0] <= done_good ? GOOD : FREE;
         if (done_match1)
           slot_state[1] <= done_good ? GOOD : FREE;
-        if ((done_match0 || done_match1) && done_good)
+        if ((done_match0 || done_match1) && done_good) begin
           accepted <= accepted + 9'd1;
+          reached <= accepted + 9'd1 == frames_wanted;
+        end
       end
 
       if (accumulate_end)
@@ -467,7 +482,7 @@ module reference_builder (
             busy <= 1'b0;
             failed <= 1'b1;
             accumulating <= 1'b0;
-          end else if (accepted == frames_wanted && !accumulating && !accumulate_begin
+          end else if (reached && !accumulating && !accumulate_begin
                        && stage_valid == 4'd0) begin
             phase <= MEAN;
             sweeping <= 1'b1;

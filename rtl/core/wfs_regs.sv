@@ -210,8 +210,6 @@ module wfs_regs #(
   end
 
   // decode
-  logic in_mask;
-  logic in_leak;
   logic in_gain;
   logic known;
   logic read_only;
@@ -230,42 +228,61 @@ module wfs_regs #(
   logic gain_q;
   logic [6:0] index_q;
 
-  assign in_mask = address >= MASK0 && address <= MASK0 + 16'd4;
-  assign in_leak = address >= LEAK0 && address < LEAK0 + 16'(OUTPUTS);
-  assign in_gain = address >= GAIN0 && address < GAIN0 + 16'(OUTPUTS);
+  // The address and the write data are decoded as the request is taken,
+  // from the demultiplexer's registers, so the decode cycle's checks start
+  // at flip-flops: the target, the known and read-only flags, the table
+  // select and the range checks of the write data.
+  logic in_mask_next;
+  logic in_leak_next;
+  logic in_gain_next;
+  logic known_next;
+  logic read_only_next;
+  target_t target_next;
+  logic [31:0] wdata_next;
+  logic nonzero_next, cal_ok_next, ref_ok_next, rec_ok_next;
+  logic data_nonzero, data_cal_ok, data_ref_ok, data_rec_ok;
+
+  assign in_mask_next = reg_addr >= MASK0 && reg_addr <= MASK0 + 16'd4;
+  assign in_leak_next = reg_addr >= LEAK0 && reg_addr < LEAK0 + 16'(OUTPUTS);
+  assign in_gain_next = reg_addr >= GAIN0 && reg_addr < GAIN0 + 16'(OUTPUTS);
+  assign wdata_next = reg_write ? reg_wdata : 32'd0;
+  assign nonzero_next = wdata_next[15:0] != 16'd0;
+  assign cal_ok_next = wdata_next[15:0] < 16'(CAL_WORDS);
+  assign ref_ok_next = wdata_next[7:0] < 8'(REF_WORDS);
+  assign rec_ok_next = wdata_next[14:0] < 15'(REC_WORDS);
   assign mask_index = 3'(address - MASK0);
   assign wants_close = wdata[0] && !wdata[1];
 
   always_comb begin
-    known = 1'b1;
-    read_only = 1'b0;
-    target = T_NONE;
-    if (in_leak || in_gain) begin
-      target = T_TABLE;
-    end else if (in_mask) begin
-      target = T_MASK;
+    known_next = 1'b1;
+    read_only_next = 1'b0;
+    target_next = T_NONE;
+    if (in_leak_next || in_gain_next) begin
+      target_next = T_TABLE;
+    end else if (in_mask_next) begin
+      target_next = T_MASK;
     end else begin
-      case (address)
+      case (reg_addr)
         ID_VERSION, ID_BUILD, ID_CAPABILITY, CAM_STATUS, CAM_FRAMES, CAM_ERRORS,
         MASK_ACTIVE_CNT, REF_STATUS, REC_STATUS, LOOP_STATUS, FRAME_NUMBER:
-                         read_only = 1'b1;
-        SCRATCH:         target = T_SCRATCH;
-        CAM_CONTROL:     target = T_CAM_CONTROL;
-        CAM_TRIM:        target = T_CAM_TRIM;
-        WATCHDOG:        target = T_WATCHDOG;
-        CAL_ADDR:        target = T_CAL_ADDR;
-        CAL_DATA:        target = T_CAL_DATA;
-        REF_ADDR:        target = T_REF_ADDR;
-        REF_DATA:        target = T_REF_DATA;
-        REF_CONTROL:     target = T_REF_CONTROL;
-        REF_BUILD:       target = T_REF_BUILD;
-        REC_ADDR:        target = T_REC_ADDR;
-        REC_DATA:        target = T_REC_DATA;
-        REC_CONTROL:     target = T_REC_CONTROL;
-        LOOP_CONTROL:    target = T_LOOP_CONTROL;
-        SLOPE_SCALE:     target = T_SLOPE_SCALE;
-        STATUS_STICKY:   target = T_STICKY;
-        default:         known = 1'b0;
+                         read_only_next = 1'b1;
+        SCRATCH:         target_next = T_SCRATCH;
+        CAM_CONTROL:     target_next = T_CAM_CONTROL;
+        CAM_TRIM:        target_next = T_CAM_TRIM;
+        WATCHDOG:        target_next = T_WATCHDOG;
+        CAL_ADDR:        target_next = T_CAL_ADDR;
+        CAL_DATA:        target_next = T_CAL_DATA;
+        REF_ADDR:        target_next = T_REF_ADDR;
+        REF_DATA:        target_next = T_REF_DATA;
+        REF_CONTROL:     target_next = T_REF_CONTROL;
+        REF_BUILD:       target_next = T_REF_BUILD;
+        REC_ADDR:        target_next = T_REC_ADDR;
+        REC_DATA:        target_next = T_REC_DATA;
+        REC_CONTROL:     target_next = T_REC_CONTROL;
+        LOOP_CONTROL:    target_next = T_LOOP_CONTROL;
+        SLOPE_SCALE:     target_next = T_SLOPE_SCALE;
+        STATUS_STICKY:   target_next = T_STICKY;
+        default:         known_next = 1'b0;
       endcase
     end
   end
@@ -333,10 +350,10 @@ module wfs_regs #(
 
   always_comb begin
     case (target)
-      T_WATCHDOG:    value_ok = wdata[15:0] != 16'd0;
-      T_CAL_ADDR:    value_ok = wdata[15:0] < 16'(CAL_WORDS);
-      T_REF_ADDR:    value_ok = wdata[7:0] < 8'(REF_WORDS);
-      T_REC_ADDR:    value_ok = wdata[14:0] < 15'(REC_WORDS);
+      T_WATCHDOG:    value_ok = data_nonzero;
+      T_CAL_ADDR:    value_ok = data_cal_ok;
+      T_REF_ADDR:    value_ok = data_ref_ok;
+      T_REC_ADDR:    value_ok = data_rec_ok;
       T_REF_CONTROL: value_ok = !(wdata[0] && wdata[1]);
       default:       value_ok = 1'b1;
     endcase
@@ -430,6 +447,14 @@ module wfs_regs #(
       write_q <= 1'b0;
       address <= '0;
       wdata <= '0;
+      target <= T_NONE;
+      known <= 1'b0;
+      read_only <= 1'b0;
+      in_gain <= 1'b0;
+      data_nonzero <= 1'b0;
+      data_cal_ok <= 1'b0;
+      data_ref_ok <= 1'b0;
+      data_rec_ok <= 1'b0;
       wait_count <= '0;
       reg_ready <= 1'b0;
       reg_rdata <= '0;
@@ -498,7 +523,15 @@ module wfs_regs #(
           if (reg_valid) begin
             write_q <= reg_write;
             address <= reg_addr;
-            wdata <= reg_write ? reg_wdata : 32'd0;
+            wdata <= wdata_next;
+            target <= target_next;
+            known <= known_next;
+            read_only <= read_only_next;
+            in_gain <= in_gain_next;
+            data_nonzero <= nonzero_next;
+            data_cal_ok <= cal_ok_next;
+            data_ref_ok <= ref_ok_next;
+            data_rec_ok <= rec_ok_next;
             state <= DECODE;
           end
         end
