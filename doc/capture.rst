@@ -608,6 +608,15 @@ the cycle after it closes, and its first word after it opens comes a cycle
 after the flag, so a word taken in the cycle in which the FIFO closes is
 dropped a cycle later with the others, and the frame is discarded as before.
 
+On ``83b1936`` the SDRAM clock missed on four of eight seeds (102.81 to
+130.28 MHz) on the same chain, which now began at a gate of the entry's valid
+flag and the capture's accepting flag that the placer had set 45 to 55
+columns away from all its inputs and outputs (2.1 to 2.8 ns of route each
+way). The store now keeps the two as one registered flag as well, computed
+from the next values of both, and the chain starts at it. The unit bench
+asserts in every cycle that the flag equals the AND of the two, and the
+assertion was seen to fail with the accepting flag left out of it.
+
 Verification
 ------------
 

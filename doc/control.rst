@@ -292,7 +292,13 @@ Register file
 -------------
 
 A request is taken, decoded in the next cycle and executed in the cycle after,
-and ``reg_ready`` is high for one cycle with the answer.
+and ``reg_ready`` is high for one cycle with the answer. The address decode
+(target, known and read-only flags, table select) and the range checks of the
+write data are made from the demultiplexer's registers as the request is taken
+and are held in registers, so the decode cycle only combines flip-flops into
+the refusal and the read data. The worst processing path of three seeds of
+``d39f630`` (117.18 to 121.79 MHz) ran from the address through the table's
+range compares into the refusal or the read data, 11 to 12 steps.
 
 =====================================  ==========================================
 Access                                 ``reg_ready`` after the request is taken

@@ -17,7 +17,19 @@ A result record is taken into an input slot once it has been offered for
 three cycles. An enabled subaperture then issues its x division and its y
 division in consecutive cycles, so the unit accepts one record every four
 cycles at most. A disabled subaperture leaves the slot in one cycle and gives
-no record. A frame end or abort issues once and passes through with its
+no record. ``result_ready`` is a register, set for a cycle in which the slot
+will be empty and the record will have been offered for three cycles, and the
+count of offered cycles restarts from a registered copy of the take. The
+result buffer's pop therefore starts at a flip-flop of the fit, and neither
+the slot's wide enable nor the handshake reaches the count (the worst
+processing paths of ``83b1936`` seeds 1 and 4, 119.30 and 109.49 MHz, ran from
+the slot's phase through its free flag and the handshake into the count's
+reset or the buffer's read pointer, with 5.2 to 6.9 ns of route). A slot that
+frees in the cycle of a take is refilled a cycle later than before, which the
+three cycles of the lookup hide. The unit bench asserts at every take that the
+record was offered for three cycles and that the slot is empty; the assertion
+was seen to fail with the age loaded one count high and with the slot's state
+left out of ``result_ready``. A frame end or abort issues once and passes through with its
 context and overrun bit.
 
 The mask bit is looked up from ``mask_set0`` or ``mask_set1``, as bit 16 of

@@ -237,7 +237,18 @@ increase. Its deepest path had been 6.4 levels out of context, from
 write data are now made in the decode cycle and registered, and the next
 address of each data port and its validity are registered a cycle after every
 pointer change. A data write is executed at least three cycles after the
-previous one, so the registered values are always current.
+previous one, so the registered values are always current. The range checks
+of the write data and the address decode are now made as the request is
+taken, from the demultiplexer's registers (see "Register file" in the control
+chapter).
+
+On the whole device the worst processing path of ``d39f630`` seed 3
+(115.26 MHz, 8.68 ns with 7.0 ns of route) ran from the builder's count of
+accepted frames through its compare with the wanted count into the slots'
+enables. The end of the collection is now a register, set with the count's
+last increment. The unit bench asserts in every collecting cycle that it
+equals the compare, and the assertion was seen to fail with the flag planted
+a frame early.
 
 Verification
 ------------

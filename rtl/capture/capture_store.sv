@@ -108,6 +108,13 @@ module capture_store (
     logic        in_frame, at_last, take, space, store_word, frame_end, frame_broken, rewind;
     logic        restart_due, restart;
     logic        open_seen;
+
+    // An entry that is valid while the capture accepts words is registered as
+    // one flag, from the next values of both, so the store's chain of advance
+    // conditions starts at one flip-flop and not at a gate of two that the
+    // placer may set apart.
+    logic        entry_live, entry_valid_next, accepting_next;
+
     logic [14:0] word_index;
     logic [3:0]  a_count;
     logic        a_final, a_last, move, moved, moved_final;
@@ -118,7 +125,7 @@ module capture_store (
     logic        queue_last;
     logic [9:0]  fill;
 
-    assign take          = entry_valid && accepting && (entry_sof || (entry_word && in_frame));
+    assign take          = entry_live && (entry_sof || (entry_word && in_frame));
     assign space         = !a_count[3] || !burst_valid;
     assign move          = a_count[3] && !burst_valid;
     assign store_word    = take && space;
@@ -130,8 +137,21 @@ module capture_store (
     assign fifo_take     = fifo_valid && !spare;
     assign frame_end     = store_word && entry_word && entry_last && at_last;
     assign frame_broken  = store_word && entry_word && entry_last != at_last;
-    assign rewind        = in_frame && ((entry_valid && accepting && (entry_abort || (entry_sof && space)))
+    assign rewind        = in_frame && ((entry_live && (entry_abort || (entry_sof && space)))
                                         || frame_broken || !open_seen);
+
+    always_comb begin
+        entry_valid_next = advance ? held : entry_valid;
+        if (!open_seen)
+            entry_valid_next = 1'b0;
+        accepting_next = accepting;
+        if (move && a_final && a_last)
+            accepting_next = 1'b0;
+        if (act_arm)
+            accepting_next = !request_loss;
+        if (act_end)
+            accepting_next = 1'b0;
+    end
 
     // a frame counts when the data of its last burst are out
     logic [WRITE_DONE-1:0] final_age, last_age;
@@ -179,6 +199,7 @@ module capture_store (
             held         <= 1'b0;
             spare        <= 1'b0;
             entry_valid  <= 1'b0;
+            entry_live   <= 1'b0;
             in_frame     <= 1'b0;
             a_count      <= '0;
             a_final      <= 1'b0;
@@ -217,6 +238,7 @@ module capture_store (
             end else if (fifo_take) begin
                 spare <= 1'b1;
             end
+            entry_live <= entry_valid_next && accepting_next;
             if (advance)
                 entry_valid <= held;
             if (!open_seen) begin
@@ -347,6 +369,10 @@ module capture_store (
     end
 
 `ifndef SYNTHESIS
+    always @(posedge clk)
+        assert (entry_live == (entry_valid && accepting))
+            else $error("the live entry flag differs from the entry and the accepting flag");
+
     // a reset clears A, so no move comes in reset either
     always @(posedge clk)
         assert (!(move && (restart_due || restart)) && !(moved && restart))

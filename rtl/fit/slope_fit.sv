@@ -81,6 +81,7 @@ module slope_fit #(
   logic accept;
   logic mask_bit;
   logic [1:0]   lookup_age;
+  logic         accepted;
   logic [7:0]   lookup_subap;
   logic         lookup_set;
   logic [15:0]  lookup_word;
@@ -98,7 +99,22 @@ module slope_fit #(
   assign slot_free       = slot_full && (!slot_produces || issue_second || (!slot_subap_kind && issue_first));
 
   assign slot_open    = !slot_full || slot_free;
-  assign result_ready = !rst_proc && !reset && slot_open && lookup_age == 2'd3;
+  // Ready is a register: it is set for a cycle in which the slot will be
+  // empty and the record on the port will have been offered for three
+  // cycles, so the result buffer's pop starts at a flip-flop of the fit and
+  // the slot's wide enable stays off it. A slot that frees in the cycle of a
+  // take is refilled a cycle later than it could be; the lookup's three
+  // cycles take longer, so no record waits for it.
+  logic ready_r;
+
+  always_ff @(posedge clk_proc) begin
+    if (reset)
+      ready_r <= 1'b0;
+    else
+      ready_r <= !accept && slot_open && result_valid && !accepted && lookup_age >= 2'd2;
+  end
+
+  assign result_ready = !rst_proc && !reset && ready_r;
   assign accept       = result_valid && result_ready;
 
   // mask lookup
@@ -109,9 +125,34 @@ module slope_fit #(
 
   assign lookup_mask = lookup_set ? mask_set1 : mask_set0;
 
+  // The age restarts from a registered copy of the accept, so the handshake
+  // does not reach the age's reset. In the cycle after an accept the age is
+  // stale and ready is held low by the copy, and the age is loaded with 1,
+  // the count that the next record has then been offered for. Every record
+  // is therefore taken after three cycles, as before.
   always_ff @(posedge clk_proc) begin
-    if (reset || accept || !result_valid)
+    if (reset)
+      accepted <= 1'b0;
+    else
+      accepted <= accept;
+  end
+
+`ifndef SYNTHESIS
+  // cycles for which the record on the port has been offered before this one
+  int offered;
+
+  always @(posedge clk_proc) begin
+    offered <= (reset || !result_valid || accept) ? 0 : offered + 1;
+    if (accept)
+      assert (offered >= 3 && !slot_full) else $error("a record was taken before its lookup was complete or into a full slot");
+  end
+`endif
+
+  always_ff @(posedge clk_proc) begin
+    if (reset || !result_valid)
       lookup_age <= 2'd0;
+    else if (accepted)
+      lookup_age <= 2'd1;
     else if (lookup_age != 2'd3)
       lookup_age <= lookup_age + 2'd1;
 

@@ -125,6 +125,10 @@ finished run, and no finished run had a hold violation.
 | `38aad8c` | yes | 2 | 119.27 | 117.73 | 149.05 | **130.92** | 35 min |
 | `38aad8c` | yes | 3 | 119.89 | 121.29 | 149.84 | 142.09 | 29 min |
 | `38aad8c` | yes | 4 | **123.37** | 118.75 | **116.54** | **126.18** | 36 min |
+| `d39f630` | yes | 1 (committed) | 119.33 | 117.18 | 130.92 | 161.16 | 31 min |
+| `d39f630` | yes | 2 | 117.18 | 112.03 | 138.47 | 147.60 | 32 min |
+| `d39f630` | yes | 3 | 115.26 | 118.82 | 144.51 | 150.47 | 33 min |
+| `d39f630` | yes | 4 | **121.79** | 115.93 | 155.96 | 133.82 | 30 min |
 
 At `38aad8c` (the netlist of the head; `bab1ca8` and later change only tools
 and records) all four seeds routed and the **committed seed 1 met every

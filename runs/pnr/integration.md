@@ -246,6 +246,28 @@ therefore fails. The SDRAM misses of seeds 2 and 4 both lie on the capture
 store's chain of advance conditions (17 steps), the one SDRAM path that has
 limited three seeds of the last two netlists.
 
+Commit `d39f630` removes the five worst paths of `38aad8c`: the capture store
+reads the FIFO's open flag from a register of its own (the SDRAM chain had
+begun with 1.7 to 2.0 ns of route to a gate beside the FIFO's read side), the
+reconstructor's record credit is a register, the correlator's full flags take
+the cycle's push only as a final select, the watchdog packet count restarts
+from a register, and the transmitter's readout destination flag is
+registered. On its netlist (2026-12-23, four seeds side by side beside a
+clean-clone CI run) all four seeds routed in 1,787 to 2,003 s, and the SDRAM
+and RGMII transmit clocks met on every seed (133.82 to 161.16 MHz and 130.92
+to 155.96 MHz). The processing clock met on seed 4 (121.79 MHz) and missed on
+seeds 1 to 3 (119.33, 117.18 and 115.26 MHz). Three of the four worst paths
+lay in the register file: from the request's address through the leak and
+gain range compares and the target decode into the refusal (seeds 1 and 4,
+21 to 23 steps, 6.2 ns of route) or into the read data (seed 2); seed 3's ran
+in the reference builder from its accepted-frame count through the compare
+with the wanted count into the slots' enables (19 steps, 6.8 ns of route).
+Commit `83b1936` decodes the register address and checks the write data as
+the request is taken, and registers the builder's end of collection.
+`make crossings` on this netlist: 314 pairs of units joined by a path, 78
+above three levels, deepest 7.25 (the receiver's control into a lane's delay
+step).
+
 The summary tool accepted an achieved frequency 0.5% below its target; it
 would have passed seed 3 at 119.89 MHz. Commit `bab1ca8` makes it require the
 target and the constraint in full, and the excerpt below is of the corrected
