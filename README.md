@@ -129,6 +129,14 @@ finished run, and no finished run had a hold violation.
 | `d39f630` | yes | 2 | 117.18 | 112.03 | 138.47 | 147.60 | 32 min |
 | `d39f630` | yes | 3 | 115.26 | 118.82 | 144.51 | 150.47 | 33 min |
 | `d39f630` | yes | 4 | **121.79** | 115.93 | 155.96 | 133.82 | 30 min |
+| `83b1936` | yes | 1 (committed) | 119.30 | 113.93 | 146.58 | 157.83 | 31 min |
+| `83b1936` | yes | 2 | 128.98 | 124.30 | 146.26 | 115.47 | 33 min |
+| `83b1936` | yes | 3 | **120.98** | 113.88 | 137.78 | 144.05 | 36 min |
+| `83b1936` | yes | 4 | 109.49 | 117.81 | 128.30 | 117.91 | 35 min |
+| `83b1936` | yes | 5 (extra) | 129.20 | 108.27 | 137.44 | 167.70 | 33 min |
+| `83b1936` | yes | 6 (extra) | 123.44 | 115.75 | 143.31 | 138.79 | 32 min |
+| `83b1936` | yes | 7 (extra) | 122.17 | 114.67 | 137.85 | 130.28 | 30 min |
+| `83b1936` | yes | 8 (extra) | 132.64 | 110.11 | 136.87 | 102.81 | 31 min |
 
 At `38aad8c` (the netlist of the head; `bab1ca8` and later change only tools
 and records) all four seeds routed and the **committed seed 1 met every

@@ -268,6 +268,29 @@ the request is taken, and registers the builder's end of collection.
 above three levels, deepest 7.25 (the receiver's control into a lane's delay
 step).
 
+The netlist of `83b1936` ran on eight seeds side by side (2026-12-23,
+`make pnr-seeds` with `OTHER_SEEDS="2 3 4 5 6 7 8"`; the target rule counts
+seeds 1 to 4 only, and seeds 5 to 8 were run to see more limiting paths of
+one netlist at once). All eight routed, in 1,792 to 2,172 s. The processing
+clock met on six seeds (120.98 to 132.64 MHz); it missed on the committed
+seed 1 (119.30 MHz) and on seed 4 (109.49 MHz), both in the fit: from the
+slot's phase through the slot's free flag and the handshake into the count of
+offered cycles (seed 1) or into the result buffer's read pointer (seed 4),
+with the slot's open flag, a wide enable, placed 20 to 30 columns from both
+ends. The register file and the reference builder no longer limited any
+seed. The SDRAM clock missed on seeds 2, 4, 7 and 8 (115.47, 117.91, 130.28
+and 102.81 MHz), every time on the capture store's chain, which began at a
+two-input gate of the entry's valid flag and the accepting flag that the
+placer had put 45 to 55 columns away from all its inputs and outputs, among
+the fit divider's cells (2.1 to 2.8 ns of route each way; read from the
+routed netlist of seed 8). Seed 3 met every clock, so with the committed
+seed failing, `make pnr-seeds` failed again. Commit `a7bfe6a` registers the
+fit's ready and restarts its count from a registered take, and keeps the
+store's two flags as one registered flag. `make crossings`: 319 pairs, 80
+above three levels, deepest 8.00 (the register demultiplexer into the
+register file, where the address decode now sits, and the correlator's input
+reset copy into the correlator).
+
 The summary tool accepted an achieved frequency 0.5% below its target; it
 would have passed seed 3 at 119.89 MHz. Commit `bab1ca8` makes it require the
 target and the constraint in full, and the excerpt below is of the corrected
