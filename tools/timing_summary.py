@@ -190,6 +190,12 @@ def seeds(args):
     if lpf_problems or not passed[0] or not any(passed[1:]):
         print("error: the committed seed and at least one other seed must meet every clock", file=sys.stderr)
         return 1
+    # A seed without a report did not route (stopped or crashed); a netlist
+    # that routes on some seeds only cannot be released.
+    unrouted = [Path(p).parent.name for p, table, _ in results if table is None]
+    if unrouted:
+        print("error: every seed must route; no report from " + ", ".join(unrouted), file=sys.stderr)
+        return 1
     return 0
 
 

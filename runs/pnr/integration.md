@@ -291,6 +291,39 @@ above three levels, deepest 8.00 (the register demultiplexer into the
 register file, where the address decode now sits, and the correlator's input
 reset copy into the correlator).
 
+On the netlist of `a7bfe6a` (2026-12-23, eight seeds side by side, then a
+clean-clone CI run beside them) the **committed seed 1 and seeds 3 and 4 met
+every clock**, hold included (processing 122.49, 122.85 and 124.41 MHz, SDRAM
+139.45 to 154.18 MHz, RGMII transmit 128.27 to 139.90 MHz), and so did the
+extra seed 8 (121.14 MHz); seed 6 reached 118.88 MHz. No limiting path of
+the fit or the capture store remained: the worst processing paths were the
+register file's address into the integrators' table read (seeds 1, 4 and 8,
+8.04 to 8.26 ns), the reconstructor's pass state into its column base
+(seed 3) and the correlator's abort rows into its queue level (seed 6). But
+seed 2 and the extra seeds 5 and 7 stalled in router1 (94, 17 and 77 arcs
+left, batches of 870 to 1,070 s) and were stopped at 4,500 s, and the routed
+seeds took 1,871 to 3,492 s, against 1,792 to 2,172 s for `83b1936`. Because
+seed 2 did not route, `make pnr-seeds` fails. The summary tool had passed
+this set, since it required only the committed seed and one other; `e6c1` 
+now also requires a report from every seed, and it fails this set (it passes
+the same set without seed 2). No earlier recorded pass relied on it: every
+netlist with a stalled seed also failed the clock rule. `make crossings`:
+326 pairs, 80 above three levels, deepest 8.00.
+
+Excerpt of `tools/timing_summary.py --seeds` on the four reports of
+`a7bfe6a` (MHz):
+
+```
+clock                  target      seed1      seed2      seed3      seed4
+clk_pixel               80.00     111.72  no report     108.47     110.80
+clk_proc               120.00     122.49  no report     122.85     124.41
+clk_rgmii_tx           125.00     139.90  no report     128.27     130.16
+eth_rxc                125.00     191.86  no report     183.72     179.28
+clk_sdram              133.33     154.18  no report     139.57     139.45
+seed results: seed1 pass, seed2 FAIL, seed3 pass, seed4 pass
+error: every seed must route; no report from seed2
+```
+
 The summary tool accepted an achieved frequency 0.5% below its target; it
 would have passed seed 3 at 119.89 MHz. Commit `bab1ca8` makes it require the
 target and the constraint in full, and the excerpt below is of the corrected
