@@ -304,7 +304,7 @@ seed 2 and the extra seeds 5 and 7 stalled in router1 (94, 17 and 77 arcs
 left, batches of 870 to 1,070 s) and were stopped at 4,500 s, and the routed
 seeds took 1,871 to 3,492 s, against 1,792 to 2,172 s for `83b1936`. Because
 seed 2 did not route, `make pnr-seeds` fails. The summary tool had passed
-this set, since it required only the committed seed and one other; `e6c1` 
+this set, since it required only the committed seed and one other; `2885d17`
 now also requires a report from every seed, and it fails this set (it passes
 the same set without seed 2). No earlier recorded pass relied on it: every
 netlist with a stalled seed also failed the clock rule. `make crossings`:
