@@ -6,7 +6,13 @@ module correlator_multiplier (
 );
 
   // input, pipeline and output registers in the block, three cycles from a and b
-  // to product, so the operands need no register in the fabric
+  // to product, so the operands need no register in the fabric.
+  // CLK1 to CLK3, CE1 to CE3 and RST1 to RST3 are left open: no register
+  // selects them, and an open control input takes the block's tie-off. Tied
+  // to a constant they were routed from the one constant driver to every
+  // block, and those arcs were the last ones that router1 could not place on
+  // the stalled seeds (runs/pnr/integration.md).
+  /* verilator lint_off PINMISSING */
   MULT18X18D #(
     .REG_INPUTA_CLK   ("CLK0"),
     .REG_INPUTB_CLK   ("CLK0"),
@@ -25,9 +31,7 @@ module correlator_multiplier (
     .C6(1'b0), .C7(1'b0), .C8(1'b0), .C9(1'b0), .C10(1'b0), .C11(1'b0),
     .C12(1'b0), .C13(1'b0), .C14(1'b0), .C15(1'b0), .C16(1'b0), .C17(1'b0),
     .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
-    .CLK0(clk_proc), .CLK1(1'b0), .CLK2(1'b0), .CLK3(1'b0),
-    .CE0(1'b1), .CE1(1'b0), .CE2(1'b0), .CE3(1'b0),
-    .RST0(1'b0), .RST1(1'b0), .RST2(1'b0), .RST3(1'b0),
+    .CLK0(clk_proc), .CE0(1'b1), .RST0(1'b0),
     .P0(product[0]), .P1(product[1]), .P2(product[2]), .P3(product[3]), .P4(product[4]), .P5(product[5]),
     .P6(product[6]), .P7(product[7]), .P8(product[8]), .P9(product[9]), .P10(product[10]), .P11(product[11]),
     .P12(product[12]), .P13(product[13]), .P14(product[14]), .P15(product[15]), .P16(product[16]), .P17(product[17]),
@@ -35,5 +39,6 @@ module correlator_multiplier (
     .P24(product[24]), .P25(product[25]), .P26(product[26]), .P27(product[27]), .P28(product[28]), .P29(product[29]),
     .P30(product[30]), .P31(product[31]), .P32(product[32]), .P33(product[33]), .P34(product[34]), .P35(product[35])
   );
+  /* verilator lint_on PINMISSING */
 
 endmodule
