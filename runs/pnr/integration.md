@@ -310,6 +310,33 @@ the same set without seed 2). No earlier recorded pass relied on it: every
 netlist with a stalled seed also failed the clock rule. `make crossings`:
 326 pairs, 80 above three levels, deepest 8.00.
 
+To find what stalls router1, seed 2 of `a7bfe6a` was run again alone with
+`--debug-router` (the same netlist, options and seed; its progress lines
+matched the stalled run's line for line, 1,012 arcs left at iteration 346,000
+in both) until it reached 99 arcs left after 2,202 s of routing. Of the last
+3,000 arcs it routed, 1,707 were arcs of the constant-zero net, all from its
+one driver, a LUT at X4/Y55 on the left edge, and 157 of the constant-one
+net; no other net had more than 36. The zero net's arcs in that phase ended
+at the control and select pins of the correlator's MULT18X18D blocks in both
+DSP rows: RST0 1,027 times, CE1 653, CLK1 613, SOURCEB 234, SOURCEA 227.
+nextpnr-ecp5 ties a block's data inputs to constants in the bitstream, but
+routes a constant on a clock, enable, reset, select or sign pin from the
+constant net. CE1, CLK1 (and CE2, CE3, CLK2, CLK3, RST1 to RST3) are pins that
+no register of the block selects, tied to 0 in `correlator_multiplier`.
+Commit `a1a5fd9` leaves those nine pins of each of the 72 blocks open (648
+arcs fewer); RST0, CE0 and the select and sign pins stay tied, because an open
+control pin takes the block's own tie-off, which for RST0 would hold the
+registers in reset. Excerpt of the count (`grep '^Routing arc'` over the last
+3,000 arcs of the debug log):
+
+```
+   1707 $PACKER_GND_NET
+    157 $PACKER_VCC_NET
+     36 u_core.u_correlator.result_write[3]
+     21 u_core.u_correlator.lanes[5].lane.chain_copies[1].emit
+zero-net sinks: JRST0 1027, JCE1 653, JCLK1 613, JSOURCEB 234, JSOURCEA 227
+```
+
 Excerpt of `tools/timing_summary.py --seeds` on the four reports of
 `a7bfe6a` (MHz):
 
