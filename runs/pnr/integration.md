@@ -325,8 +325,11 @@ constant net. CE1, CLK1 (and CE2, CE3, CLK2, CLK3, RST1 to RST3) are pins that
 no register of the block selects, tied to 0 in `correlator_multiplier`.
 Commit `a1a5fd9` leaves those nine pins of each of the 72 blocks open (648
 arcs fewer); RST0, CE0 and the select and sign pins stay tied, because an open
-control pin takes the block's own tie-off, which for RST0 would hold the
-registers in reset. Excerpt of the count (`grep '^Routing arc'` over the last
+pin takes the block's own tie-off, which nextpnr's packer source gives as 1 for
+the control inputs of a block RAM and which was not confirmed for the DSP
+block: for RST0 a 1 would hold the registers in reset, and for SOURCEA a 1
+would select the shift input. The open pins CE1 to RST3 feed no register, so
+their tie-off does not matter. Excerpt of the count (`grep '^Routing arc'` over the last
 3,000 arcs of the debug log):
 
 ```
