@@ -145,9 +145,33 @@ finished run, and no finished run had a hold violation.
 | `a7bfe6a` | yes | 6 (extra) | 118.88 | 118.82 | 146.09 | 144.95 | 34 min |
 | `a7bfe6a` | yes | 7 (extra) | stalled in router1 (77 arcs left), stopped at 4,500 s | | | | |
 | `a7bfe6a` | yes | 8 (extra) | 121.14 | 114.46 | 138.95 | 137.82 | 58 min |
+| `a1a5fd9` | yes | 1 (committed) | 122.04 | 118.27 | 135.21 | **130.11** | 28 min |
+| `a1a5fd9` | yes | 2 | **123.41** | 115.81 | 133.80 | 150.60 | 33 min |
+| `a1a5fd9` | yes | 3 | router1 at 142 arcs left after 1,242 s of routing, batches of 258 s, when this table was written | | | | |
+| `a1a5fd9` | yes | 4 | router1 at 382 arcs left after 1,113 s of routing, last batch over 600 s, when this table was written | | | | |
+| `a1a5fd9` | yes | 5 (extra) | 128.97 | 117.76 | 128.65 | 118.46 | 32 min |
+| `a1a5fd9` | yes | 6 (extra) | router1 at 227 arcs left, batches of 290 s, when this table was written | | | | |
+| `a1a5fd9` | yes | 7 (extra) | 124.91 | 119.30 | 130.80 | 149.84 | 32 min |
+| `a1a5fd9` | yes | 8 (extra) | router1 at 172 arcs left, batches of 227 s, when this table was written | | | | |
 
-At `38aad8c` (the netlist of the head; `bab1ca8` and later change only tools
-and records) all four seeds routed and the **committed seed 1 met every
+At `a7bfe6a` the **committed seed 1 and seeds 3 and 4 met every clock**, hold
+included (processing 122.49, 122.85 and 124.41 MHz), the first netlist on
+which the committed seed and another did; but **seed 2 stalled in router1**
+(94 arcs left, stopped at 4,500 s), as did the extra seeds 5 and 7, so
+`make pnr-seeds` fails on its rule that every seed routes (the summary tool
+checks that rule since `2885d17`). A debug rerun of seed 2 showed the
+constant-zero net's arcs into the correlator multipliers' control pins as the
+arcs that router1 kept ripping up. `a1a5fd9`, the netlist of the head, leaves
+the nine of those pins that no register uses open; on it seeds 1, 2, 5 and 7
+routed in 28 to 33 min, seed 2 met every clock, the committed seed 1 met the
+processing clock (122.04 MHz) but missed the SDRAM clock (130.11 MHz, a gate
+of the capture store placed 38 columns from its inputs and outputs), and
+seeds 3, 4, 6 and 8 were still in router1 with 142 to 382 arcs left and
+growing batches when this was written, so the stalls are not removed. The
+netlists `d39f630` and `83b1936` before them met the processing clock on one
+and six seeds but not on the committed seed.
+
+At `38aad8c` all four seeds routed and the **committed seed 1 met every
 clock**, hold included (processing 121.55 MHz), for the first time. No second
 seed did: seeds 2 and 3 missed the processing clock by 0.61 and 0.11 MHz, and
 seed 4 met it (123.37 MHz) but missed the RGMII transmit and SDRAM clocks, so
@@ -175,7 +199,7 @@ registers, which removed it.
 | Processing units alone | 160 MHz | all but the correlator (124.58 and 120.13 MHz) and the reconstructor (153.44 and 154.61 MHz) | `runs/timing/README.md`, `make ooc-units` at `23d2830` |
 | Units of the other domains alone | a third above their clocks | all pass, the MAC, stack and register unit together 158.96 MHz against 166 | `runs/timing/other_domains.md` |
 | Logic depth, processing domain | 8 levels | 8 levels at most (correlator 11 before) | `runs/timing/README.md` |
-| Paths between units | at most 3 levels (`make crossings`) | not met: 77 to 91 pairs above 3, deepest 8 to 9 levels; the worst paths of the full-device runs fell to 5 to 6 levels | `runs/timing/crossings.md`, netlists `1c76843` to `255d45c` |
+| Paths between units | at most 3 levels (`make crossings`) | not met: 77 to 91 pairs above 3, deepest 8 to 9 levels (78 to 80 above 3, deepest 7.25 to 8.00 at `d39f630`, `83b1936` and `a7bfe6a`); the worst paths of the full-device runs fell to 5 to 6 levels | `runs/timing/crossings.md`, netlists `1c76843` to `255d45c`; `make crossings` after `make pnr-seeds` at `d39f630`, `83b1936`, `a7bfe6a`, `runs/pnr/integration.md` |
 | Capture at minimum blanking | the camera's rate | 317.3 MB/s over 582 frames, worst FIFO fill 4 of 512 (7 in `i_capture`), refresh overhead 1.09% | `make sim-full` at `f9dc3e3` and `f61f923` (the same figures), `z_capture_582` |
 | Readout rate | what telemetry leaves | 110.1 MB/s of UDP payload, 108.2 to 108.9 MB/s beside telemetry | the same run and `l_telemetry_readout` |
 | Telemetry | one datagram per frame at 2,000 frames/s, none dropped during a readout | every frame packet compared with the model, 5 frames inside 2 readouts, TLM_DROPPED 0, spacing 496 to 502 us at 2,000 frames/s | `make sim-full` at `f9dc3e3`, `l_telemetry_readout` |
@@ -212,7 +236,15 @@ MULT18X18D of 156, 4 EHXPLLL of 4, 8 global buffers and 93 pins.
 ## Known issues
 
 1. `make pnr-seeds` fails: it needs the committed seed and one other to meet
-   every clock. At `38aad8c` the committed seed 1 meets every clock
+   every clock, and every seed to route. At `a7bfe6a` the committed seed 1
+   and seeds 3 and 4 meet every clock (122.49 to 124.41 MHz) but seed 2
+   stalls in router1 (item 2). At `a1a5fd9` (the head's netlist) the
+   committed seed misses the SDRAM clock (130.11 MHz, item 12), seed 2 meets
+   every clock, and seeds 3 and 4 had not routed when this was written. The
+   worst processing paths of the routed seeds of the last two netlists are
+   8.0 to 8.4 ns: the register file's address into the integrators' table
+   read, the reconstructor's pass state into its column base, and the
+   correlator's queue levels into its slot flag. At `38aad8c` the committed seed 1 meets every clock
    (121.55 MHz), seeds 2 and 3 reach 119.27 and 119.89 MHz (the correlator's
    event queue flag through its input handshake, and the reconstructor's
    record count into its read bank, 19 to 21 steps with 6.4 to 6.5 ns of
@@ -251,7 +283,18 @@ MULT18X18D of 156, 4 EHXPLLL of 4, 8 global buffers and 93 pins.
    alone, logic depth, resets and enables), `runs/pnr/floorplan.md` (lane
    floorplans) and `runs/pnr/integration.md` (registers between units). Until
    the clock is met the image cannot ship.
-2. Router1 stalls on some seeds. Without the floorplan four of eleven
+2. Router1 stalls on some seeds. On `a7bfe6a` seeds 2, 5 and 7 of eight
+   stalled (17 to 94 arcs left). A rerun of seed 2 with `--debug-router`
+   showed that the arcs router1 kept ripping up were those of the
+   constant-zero net, from its one driver on the left edge, into the
+   correlator multipliers' RST0, CE1, CLK1 and SOURCE pins (1,707 of the last
+   3,000 arcs; runs/pnr/integration.md). `a1a5fd9` leaves CE1 to CE3, CLK1 to
+   CLK3 and RST1 to RST3 open; four of its eight seeds still went into the
+   same slow phase, and whether the remaining arcs are again the constant net
+   (RST0, CE0 and the select pins stay tied, because the block's tie-off of
+   an open pin is not documented in what was read) was not checked. A
+   register-driven reset and select per multiplier, or a constant driver per
+   DSP row, are the next things to try. Without the floorplan four of eleven
    full-device runs stalled with about half of every batch of arcs ripped up.
    The floorplan that fixes the lanes' hard blocks and the calibration
    table's block RAMs routed ten runs (router1 788 to 2,353 s), but `4ec1cfb`
@@ -322,7 +365,13 @@ MULT18X18D of 156, 4 EHXPLLL of 4, 8 global buffers and 93 pins.
     chain of advance conditions, 7 LUTs), and on `38aad8c` seeds 2 and 4
     (130.92 and 126.18 MHz, the same chain, 17 steps) where seed 4 also
     missed the RGMII transmit clock (116.54 MHz, the transmitter's readout
-    line flag into its readout room flag). The limiting paths of the two
+    line flag into its readout room flag). On `83b1936` the SDRAM clock missed
+    on four of eight seeds and on `a1a5fd9` on seeds 1 and 5 (130.11 and
+    118.46 MHz), every time on the capture store's chain of advance
+    conditions, which began at a LUT of the store that the placer had put 38
+    to 63 columns away from all its inputs and outputs; registering the gate
+    in `a7bfe6a` moved the exile to the next gate of the chain. A region for
+    the store, or a shorter chain, was not tried. The limiting paths of the two
     `f9dc3e3` seed 4 misses were not read before their machine was replaced.
 13. The capture FIFO's true fill reached 7 entries in `i_capture` at
     `f9dc3e3`, the 7 derived in the capture chapter, far inside its 512.

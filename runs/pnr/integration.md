@@ -2,7 +2,7 @@
 
 Every run here placed and routed the whole image with the flow's options
 (nextpnr-ecp5 0.11.1, `--placer static --router router1`, one thread, the
-committed LPF) on a netlist from `make synth`, on 2026-12-21 and 2026-12-22.
+committed LPF) on a netlist from `make synth`, on 2026-12-21 to 2026-12-23.
 Up to twelve runs and three simulations shared the 15 cores, so the runtimes
 are those of a loaded machine. Frequencies are in MHz. A run that was stopped
 in router1 has no figures.
@@ -359,8 +359,30 @@ would have passed seed 3 at 119.89 MHz. Commit `bab1ca8` makes it require the
 target and the constraint in full, and the excerpt below is of the corrected
 tool. No pass recorded in this file or the README lay inside that tolerance.
 
-The placement picture `placement.png` is of `38aad8c`, seed 1, the committed
-seed: the arrangement is that of `77b1113` seed 4 described next. The picture
+The netlist of `a1a5fd9` (2026-12-23, eight seeds side by side) has the
+multipliers' unused control pins open. Seeds 1, 2, 5 and 7 routed in 1,694
+to 2,005 s. Seed 2 met every clock (processing 123.41 MHz); the committed
+seed 1 met the processing clock (122.04 MHz) but missed the SDRAM clock
+(130.11 MHz), and seed 5 the SDRAM clock too (118.46 MHz), both on the
+capture store's chain, which now began at the next gate of the chain
+(`entry_valid_next` on seed 1, `move` on seed 5), again placed 38 to 63
+columns from the store, with 1.8 to 2.8 ns of route each way. Seeds 3, 4, 6
+and 8 went into router1's slow phase (142 to 382 arcs left, batches of 150 to
+over 600 s) and had not finished when this record was written; they stop at
+4,500 s. The change did not remove the stalls; which arcs were left was not
+read. `make pnr-seeds` fails on this netlist.
+
+The placement picture `placement.png` is of `a7bfe6a`, seed 1, the committed
+seed, which met every clock (colours from `tools/placement_plot.py`): the
+correlator (red) fills the middle, the right and the bottom, the
+reconstructor (green) the left middle, the fit (blue) and the register file
+(teal) the top middle, the capture store (pink) the top, the reference
+builder (olive) the top right with the telemetry builder (dark red) below it,
+the calibration table (magenta) a block RAM row across the top third, and the
+Ethernet transmitter (purple), register unit (cyan), stack receiver (lime)
+and stack registers (navy) the bottom left.
+The picture before it was of `38aad8c`, seed 1: the arrangement is that of
+`77b1113` seed 4 described next. The picture
 before it was of `77b1113`, seed 4: the correlator
 (red) fills the middle and right, the reconstructor (green) the left, the fit
 (blue) and the capture store and SDRAM controller (teal, navy) the top, the
