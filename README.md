@@ -58,7 +58,7 @@ Full-size runs are outside CI:
 Each figure names the run and commit it comes from.
 
 Full-device runs of the whole image (`make pnr-seeds`, nextpnr-ecp5 0.11.1,
-static placer, router1, `runs/pnr/integration.md`, 2026-12-22). Frequencies
+static placer, router1, `runs/pnr/integration.md`, 2026-12-22 and 2026-12-23; seeds 5 to 8 of `83b1936`, `a7bfe6a` and `a1a5fd9` are extra runs outside the target rule). Frequencies
 in MHz; every clock not listed (oscillator, RGMII receive) passed in every
 finished run, and no finished run had a hold violation.
 
