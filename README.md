@@ -147,12 +147,12 @@ finished run, and no finished run had a hold violation.
 | `a7bfe6a` | yes | 8 (extra) | 121.14 | 114.46 | 138.95 | 137.82 | 58 min |
 | `a1a5fd9` | yes | 1 (committed) | 122.04 | 118.27 | 135.21 | **130.11** | 28 min |
 | `a1a5fd9` | yes | 2 | **123.41** | 115.81 | 133.80 | 150.60 | 33 min |
-| `a1a5fd9` | yes | 3 | router1 at 142 arcs left after 1,242 s of routing, batches of 258 s, when this table was written | | | | |
-| `a1a5fd9` | yes | 4 | router1 at 382 arcs left after 1,113 s of routing, last batch over 600 s, when this table was written | | | | |
+| `a1a5fd9` | yes | 3 | **123.27** | 104.52 | 128.77 | 153.28 | 46 min |
+| `a1a5fd9` | yes | 4 | router1 at 69 arcs left after 2,171 s of routing, batches of 1,058 s, when this table was written (stopped at 4,500 s) | | | | |
 | `a1a5fd9` | yes | 5 (extra) | 128.97 | 117.76 | 128.65 | 118.46 | 32 min |
-| `a1a5fd9` | yes | 6 (extra) | router1 at 227 arcs left, batches of 290 s, when this table was written | | | | |
+| `a1a5fd9` | yes | 6 (extra) | router1 at 46 arcs left, batches of 439 s, when this table was written | | | | |
 | `a1a5fd9` | yes | 7 (extra) | 124.91 | 119.30 | 130.80 | 149.84 | 32 min |
-| `a1a5fd9` | yes | 8 (extra) | router1 at 172 arcs left, batches of 227 s, when this table was written | | | | |
+| `a1a5fd9` | yes | 8 (extra) | router1 at 172 arcs left, last batch over 20 min, when this table was written | | | | |
 
 At `a7bfe6a` the **committed seed 1 and seeds 3 and 4 met every clock**, hold
 included (processing 122.49, 122.85 and 124.41 MHz), the first netlist on
@@ -163,11 +163,12 @@ checks that rule since `2885d17`). A debug rerun of seed 2 showed the
 constant-zero net's arcs into the correlator multipliers' control pins as the
 arcs that router1 kept ripping up. `a1a5fd9`, the netlist of the head, leaves
 the nine of those pins that no register uses open; on it seeds 1, 2, 5 and 7
-routed in 28 to 33 min, seed 2 met every clock, the committed seed 1 met the
-processing clock (122.04 MHz) but missed the SDRAM clock (130.11 MHz, a gate
-of the capture store placed 38 columns from its inputs and outputs), and
-seeds 3, 4, 6 and 8 were still in router1 with 142 to 382 arcs left and
-growing batches when this was written, so the stalls are not removed. The
+routed in 28 to 33 min and seed 3 in 46 min, seeds 2 and 3 met every clock,
+the committed seed 1 met the processing clock (122.04 MHz) but missed the
+SDRAM clock (130.11 MHz, a gate of the capture store placed 38 columns from
+its inputs and outputs), and seed 4 and the extra seeds 6 and 8 were still
+in router1 with 46 to 172 arcs left and batches of 7 to over 20 minutes when
+this was written, so the stalls are not removed. The
 netlists `d39f630` and `83b1936` before them met the processing clock on one
 and six seeds but not on the committed seed.
 
@@ -239,8 +240,8 @@ MULT18X18D of 156, 4 EHXPLLL of 4, 8 global buffers and 93 pins.
    every clock, and every seed to route. At `a7bfe6a` the committed seed 1
    and seeds 3 and 4 meet every clock (122.49 to 124.41 MHz) but seed 2
    stalls in router1 (item 2). At `a1a5fd9` (the head's netlist) the
-   committed seed misses the SDRAM clock (130.11 MHz, item 12), seed 2 meets
-   every clock, and seeds 3 and 4 had not routed when this was written. The
+   committed seed misses the SDRAM clock (130.11 MHz, item 12), seeds 2 and 3
+   meet every clock, and seed 4 stalled. The
    worst processing paths of the routed seeds of the last two netlists are
    8.0 to 8.4 ns: the register file's address into the integrators' table
    read, the reconstructor's pass state into its column base, and the
@@ -290,7 +291,8 @@ MULT18X18D of 156, 4 EHXPLLL of 4, 8 global buffers and 93 pins.
    correlator multipliers' RST0, CE1, CLK1 and SOURCE pins (1,707 of the last
    3,000 arcs; runs/pnr/integration.md). `a1a5fd9` leaves CE1 to CE3, CLK1 to
    CLK3 and RST1 to RST3 open; four of its eight seeds still went into the
-   same slow phase, and whether the remaining arcs are again the constant net
+   same slow phase (seed 3 came out of it after 2,743 s; seeds 4, 6 and 8 had
+   not when this was written), and whether the remaining arcs are again the constant net
    (RST0, CE0 and the select pins stay tied, because the block's tie-off of
    an open pin is not documented in what was read) was not checked. A
    register-driven reset and select per multiplier, or a constant driver per

@@ -368,8 +368,10 @@ capture store's chain, which now began at the next gate of the chain
 (`entry_valid_next` on seed 1, `move` on seed 5), again placed 38 to 63
 columns from the store, with 1.8 to 2.8 ns of route each way. Seeds 3, 4, 6
 and 8 went into router1's slow phase (142 to 382 arcs left, batches of 150 to
-over 600 s) and had not finished when this record was written; they stop at
-4,500 s. The change did not remove the stalls; which arcs were left was not
+over 600 s); seed 3 came out of it and routed in 2,743 s and met every clock
+(processing 123.27 MHz, SDRAM 153.28 MHz), while seeds 4, 6 and 8 were at 69,
+46 and 172 arcs left, with batches of 7 to over 20 minutes, when this record
+was written; they stop at 4,500 s. The change did not remove the stalls; which arcs were left was not
 read. `make pnr-seeds` fails on this netlist.
 
 The placement picture `placement.png` is of `a7bfe6a`, seed 1, the committed
