@@ -148,7 +148,7 @@ finished run, and no finished run had a hold violation.
 | `a1a5fd9` | yes | 1 (committed) | 122.04 | 118.27 | 135.21 | **130.11** | 28 min |
 | `a1a5fd9` | yes | 2 | **123.41** | 115.81 | 133.80 | 150.60 | 33 min |
 | `a1a5fd9` | yes | 3 | **123.27** | 104.52 | 128.77 | 153.28 | 46 min |
-| `a1a5fd9` | yes | 4 | router1 at 69 arcs left after 2,171 s of routing, batches of 1,058 s, when this table was written (stopped at 4,500 s) | | | | |
+| `a1a5fd9` | yes | 4 | router1 at 69 arcs left after 2,171 s of routing, batches of 1,058 s, when this table was written; it stops at 4,500 s | | | | |
 | `a1a5fd9` | yes | 5 (extra) | 128.97 | 117.76 | 128.65 | 118.46 | 32 min |
 | `a1a5fd9` | yes | 6 (extra) | router1 at 46 arcs left, batches of 439 s, when this table was written | | | | |
 | `a1a5fd9` | yes | 7 (extra) | 124.91 | 119.30 | 130.80 | 149.84 | 32 min |
