@@ -97,6 +97,12 @@ module capture_store (
     // moves only into an empty B, so the controller's taken flag stays out of
     // this logic.
     logic        held, spare, entry_valid, advance, hold_advance, stall;
+    // The store's own copy of the request flag. The flag also feeds the
+    // controller, which pulled the gate of A's space from the store's logic
+    // (a gate 38 columns away on one seed, runs/pnr/integration.md), so the
+    // space and the move read a copy whose users all sit in the store.
+    // keep stops synthesis from merging the copy with the flag.
+    logic        burst_pending;
     logic [35:0] held_entry, spare_entry;
 
     // entry sorted on its way in: sof, word or abort of the current generation
@@ -126,8 +132,8 @@ module capture_store (
     logic [9:0]  fill;
 
     assign take          = entry_live && (entry_sof || (entry_word && in_frame));
-    assign space         = !a_count[3] || !burst_valid;
-    assign move          = a_count[3] && !burst_valid;
+    assign space         = !a_count[3] || !burst_pending;
+    assign move          = a_count[3] && !burst_pending;
     assign store_word    = take && space;
     assign stall         = entry_valid && !space;
     assign advance       = !entry_valid || !stall;
@@ -152,6 +158,15 @@ module capture_store (
         if (act_end)
             accepting_next = 1'b0;
     end
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst)
+        if (rst)
+            burst_pending <= 1'b0;
+        else if (move || read_issue)
+            burst_pending <= 1'b1;
+        else if (burst_taken)
+            burst_pending <= 1'b0;
 
     // a frame counts when the data of its last burst are out
     logic [WRITE_DONE-1:0] final_age, last_age;
@@ -372,6 +387,10 @@ module capture_store (
     always @(posedge clk)
         assert (entry_live == (entry_valid && accepting))
             else $error("the live entry flag differs from the entry and the accepting flag");
+
+    always @(posedge clk)
+        assert (burst_pending == burst_valid)
+            else $error("the store's copy of the request flag differs from the flag");
 
     // a reset clears A, so no move comes in reset either
     always @(posedge clk)

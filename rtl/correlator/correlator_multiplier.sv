@@ -8,10 +8,18 @@ module correlator_multiplier (
   // input, pipeline and output registers in the block, three cycles from a and b
   // to product, so the operands need no register in the fabric.
   // CLK1 to CLK3, CE1 to CE3 and RST1 to RST3 are left open: no register
-  // selects them, and an open control input takes the block's tie-off. Tied
-  // to a constant they were routed from the one constant driver to every
-  // block, and those arcs were the last ones that router1 could not place on
+  // selects them, and the place and route tool ties no control input of the
+  // block, so a constant there was routed from the one constant driver to
+  // every block. Those arcs were the last ones that router1 could not place on
   // the stalled seeds (runs/pnr/integration.md).
+  // CE0, RST0 and the sign and source selects must be driven, so each block
+  // takes them from two look-up tables of its own that the placer sets beside
+  // it: constant outputs, no timing path, and only local wires to route.
+  logic tie_low, tie_high;
+
+  (* keep *) LUT4 #(.INIT(16'h0000)) low_driver (.A(1'b0), .B(1'b0), .C(1'b0), .D(1'b0), .Z(tie_low));
+  (* keep *) LUT4 #(.INIT(16'hFFFF)) high_driver (.A(1'b0), .B(1'b0), .C(1'b0), .D(1'b0), .Z(tie_high));
+
   /* verilator lint_off PINMISSING */
   MULT18X18D #(
     .REG_INPUTA_CLK   ("CLK0"),
@@ -30,8 +38,8 @@ module correlator_multiplier (
     .C0(1'b0), .C1(1'b0), .C2(1'b0), .C3(1'b0), .C4(1'b0), .C5(1'b0),
     .C6(1'b0), .C7(1'b0), .C8(1'b0), .C9(1'b0), .C10(1'b0), .C11(1'b0),
     .C12(1'b0), .C13(1'b0), .C14(1'b0), .C15(1'b0), .C16(1'b0), .C17(1'b0),
-    .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
-    .CLK0(clk_proc), .CE0(1'b1), .RST0(1'b0),
+    .SIGNEDA(tie_high), .SIGNEDB(tie_high), .SOURCEA(tie_low), .SOURCEB(tie_low),
+    .CLK0(clk_proc), .CE0(tie_high), .RST0(tie_low),
     .P0(product[0]), .P1(product[1]), .P2(product[2]), .P3(product[3]), .P4(product[4]), .P5(product[5]),
     .P6(product[6]), .P7(product[7]), .P8(product[8]), .P9(product[9]), .P10(product[10]), .P11(product[11]),
     .P12(product[12]), .P13(product[13]), .P14(product[14]), .P15(product[15]), .P16(product[16]), .P17(product[17]),

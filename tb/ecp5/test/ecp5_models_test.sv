@@ -13,6 +13,12 @@ module ecp5_models_test;
     end
   endtask
 
+  // constant drivers of the multipliers' control inputs
+  logic tie_low, tie_high;
+
+  LUT4 #(.INIT(16'h0000)) low_driver (.A(1'b0), .B(1'b0), .C(1'b0), .D(1'b0), .Z(tie_low));
+  LUT4 #(.INIT(16'hFFFF)) high_driver (.A(1'b0), .B(1'b0), .C(1'b0), .D(1'b0), .Z(tie_high));
+
   // camera pll, 80 MHz in, 280 MHz out
   logic xclk = 1'b0;
   bit xclk_run = 1'b1;
@@ -171,6 +177,8 @@ module ecp5_models_test;
     rise_before = $time;
     @(posedge delayed);
     check($time - rise_before == 250, $sformatf("ten taps delay by %0d ps", $time - rise_before));
+
+    check(tie_low == 1'b0 && tie_high == 1'b1, "LUT4 constant tables drive 0 and 1");
 
     // output order, D0 first
     #20000 out_reset = 1'b0;
