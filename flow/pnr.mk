@@ -12,9 +12,9 @@ SYNTH_EXTRA ?=
 .PHONY: synth pack pnr pnr-seeds bitstream ooc placement-plot crossings
 
 # synthesis
-$(TOP_BUILD)/sources.f: flow/rtl.f $(RTL_SOURCES) $(SYNTH_EXTRA)
+$(TOP_BUILD)/sources.f: flow/rtl.f flow/cells_extra.v $(RTL_SOURCES) $(SYNTH_EXTRA)
 	mkdir -p $(TOP_BUILD)
-	{ echo "-v $$(yosys-config --datdir)/ecp5/cells_bb.v"; cat flow/rtl.f; printf '%s\n' $(SYNTH_EXTRA); } > $@
+	{ echo "-v $$(yosys-config --datdir)/ecp5/cells_bb.v"; echo "-v flow/cells_extra.v"; cat flow/rtl.f; printf '%s\n' $(SYNTH_EXTRA); } > $@
 
 $(TOP_BUILD)/wfs_top.json: $(TOP_BUILD)/sources.f flow/synth.ys
 	sed 's#build/top/#$(TOP_BUILD)/#g' flow/synth.ys > $(TOP_BUILD)/synth.ys
@@ -92,7 +92,7 @@ ooc: $(foreach m,$(OOC_MODULES),ooc-$(m))
 
 ooc-%: $(OOC_FILES)
 	mkdir -p $(TOP_BUILD)/ooc/$*
-	{ echo "-v $$(yosys-config --datdir)/ecp5/cells_bb.v"; printf '%s\n' $(OOC_FILES); } > $(TOP_BUILD)/ooc/$*/sources.f
+	{ echo "-v $$(yosys-config --datdir)/ecp5/cells_bb.v"; echo "-v flow/cells_extra.v"; printf '%s\n' $(OOC_FILES); } > $(TOP_BUILD)/ooc/$*/sources.f
 	yosys -q -l $(TOP_BUILD)/ooc/$*/synth.log -p "read_verilog -lib +/ecp5/cells_sim.v; \
 		read_slang --empty-blackboxes -f $(TOP_BUILD)/ooc/$*/sources.f --top $*; \
 		synth_ecp5 -top $* -nowidelut -json $(TOP_BUILD)/ooc/$*/$*.json; \
@@ -132,7 +132,7 @@ UNIT_FILES_camera_control := rtl/core/camera_control.sv
 
 $(UNIT_BUILD)/%/netlist.json: $$(UNIT_FILES_$$*)
 	mkdir -p $(@D)
-	{ echo "-v $$(yosys-config --datdir)/ecp5/cells_bb.v"; printf '%s\n' $(UNIT_FILES_$*); } > $(@D)/sources.f
+	{ echo "-v $$(yosys-config --datdir)/ecp5/cells_bb.v"; echo "-v flow/cells_extra.v"; printf '%s\n' $(UNIT_FILES_$*); } > $(@D)/sources.f
 	yosys -q -l $(@D)/synth.log -p "read_verilog -lib +/ecp5/cells_sim.v; \
 		read_slang --empty-blackboxes -f $(@D)/sources.f --top $*; \
 		synth_ecp5 -top $* -nowidelut -json $@.tmp; \

@@ -18,7 +18,7 @@ import correlator_reference as reference  # noqa: E402
 RTL = ["rtl/correlator/correlator_pkg.sv", "rtl/correlator/correlator_mean.sv",
        "rtl/correlator/correlator_multiplier.sv", "rtl/correlator/correlator_lane.sv",
        "rtl/correlator/correlator.sv"]
-MODELS = ["tb/ecp5/MULT18X18D.sv"]
+MODELS = ["tb/ecp5/LUT4.sv", "tb/ecp5/MULT18X18D.sv"]
 WORDS = 28800
 TAIL_LIMIT = 200
 
