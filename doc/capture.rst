@@ -617,6 +617,17 @@ from the next values of both, and the chain starts at it. The unit bench
 asserts in every cycle that the flag equals the AND of the two, and the
 assertion was seen to fail with the accepting flag left out of it.
 
+On ``a1a5fd9`` the committed seed and one other missed the SDRAM clock again
+(130.11 and 118.46 MHz). The chain now began at the gate of A's space, the OR
+of A's full bit, a flip-flop of the store, and the request flag, a flip-flop
+that the controller reads as well and that the placer set beside the
+controller; the gate went half way between, 38 columns from the store's logic
+(1.8 and 1.9 ns of route each way). The space and the move now read a copy of
+the request flag, set and cleared with it and kept apart from it in synthesis,
+whose users all sit in the store. The unit bench asserts in every cycle that
+the copy equals the flag, and the assertion was seen to fail with a copy that
+missed the controller's take of a write burst.
+
 Verification
 ------------
 

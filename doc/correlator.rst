@@ -253,6 +253,14 @@ the ``SSD`` subtraction, wait in distributed RAM rather than in chains of
 registers. The multipliers hold their operands in their own input registers and
 have their pipeline register enabled, so the product comes three cycles after
 the operands and no fabric register stands before them.
+Their clock enable, reset, sign and source selects come from two constant
+look-up tables beside each block rather than from the image's one constant
+net: the place and route tool writes no tie-off for an open clock, enable,
+reset, sign or select pin of the block and routes a constant there from a
+single driver, and those arcs were the ones that router1 could not place on
+stalled seeds (``runs/pnr/integration.md``). The pins of CLK1 to CLK3, CE1
+to CE3 and RST1 to RST3 stay open, because no register of the block selects
+them.
 
 Results
 -------

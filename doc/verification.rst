@@ -279,6 +279,8 @@ IDDRX1F         Q0 from the rising edge, Q1 from the falling edge after it
 MULT18X18D      signed or unsigned 18x18 product with the input, pipeline and
                 output registers on CLK0, CE0 and RST0; the shift and cascade
                 ports are left out
+LUT4            Z is the INIT bit that D, C, B, A select; the image uses the
+                constant tables 16'h0000 and 16'hFFFF only
 OFS1P3DX/BX     output register with clear or preset
 BB, IB, OB,     buffers
 DCCA

@@ -97,12 +97,17 @@ module capture_store (
     // moves only into an empty B, so the controller's taken flag stays out of
     // this logic.
     logic        held, spare, entry_valid, advance, hold_advance, stall;
-    // The store's own copy of the request flag. The flag also feeds the
-    // controller, which pulled the gate of A's space from the store's logic
-    // (a gate 38 columns away on one seed, runs/pnr/integration.md), so the
-    // space and the move read a copy whose users all sit in the store.
-    // keep stops synthesis from merging the copy with the flag.
-    logic        burst_pending;
+    // The store's own copy of the request flag, inverted. The flag also feeds
+    // the controller, which pulled the gate of A's space from the store's
+    // logic (a gate 38 columns away on one seed, runs/pnr/integration.md), so
+    // the space and the move read a copy whose users all sit in the store. An
+    // identical copy was merged back into the flag by synthesis, keep or not;
+    // an inverted one, set where the flag is clear, is not. Its initial
+    // value is its reset value, so that it equals the flag's inverse before
+    // the first reset as well.
+    /* verilator lint_off PROCASSINIT */
+    logic        burst_free = 1'b1;
+    /* verilator lint_on PROCASSINIT */
     logic [35:0] held_entry, spare_entry;
 
     // entry sorted on its way in: sof, word or abort of the current generation
@@ -132,8 +137,8 @@ module capture_store (
     logic [9:0]  fill;
 
     assign take          = entry_live && (entry_sof || (entry_word && in_frame));
-    assign space         = !a_count[3] || !burst_pending;
-    assign move          = a_count[3] && !burst_pending;
+    assign space         = !a_count[3] || burst_free;
+    assign move          = a_count[3] && burst_free;
     assign store_word    = take && space;
     assign stall         = entry_valid && !space;
     assign advance       = !entry_valid || !stall;
@@ -159,14 +164,13 @@ module capture_store (
             accepting_next = 1'b0;
     end
 
-    (* keep *)
     always_ff @(posedge clk or posedge rst)
         if (rst)
-            burst_pending <= 1'b0;
-        else if (move || read_issue)
-            burst_pending <= 1'b1;
+            burst_free <= 1'b1;
+        else if (burst_free && (a_count[3] || issue_ready))
+            burst_free <= 1'b0;
         else if (burst_taken)
-            burst_pending <= 1'b0;
+            burst_free <= 1'b1;
 
     // a frame counts when the data of its last burst are out
     logic [WRITE_DONE-1:0] final_age, last_age;
@@ -321,9 +325,11 @@ module capture_store (
                 a_count   <= '0;
             end
 
+            // set on a move or a read issue, from the store's registers and
+            // not from the move's gate, whose users then all sit in the store
             if (burst_taken)
                 burst_valid <= 1'b0;
-            if (move || read_issue)
+            if (!burst_valid && (a_count[3] || issue_ready))
                 burst_valid <= 1'b1;
         end
 
@@ -379,7 +385,10 @@ module capture_store (
         else if (moved_final)
             frame_base <= write_burst + 21'd1;
 
-        if (move)
+        // B's words load in every cycle in which B is free, so the last load
+        // before a move is the move's, and the 256 enables hang on the request
+        // flag beside the controller rather than on the move's gate.
+        if (!burst_valid)
             burst_data <= a_words;
     end
 
@@ -389,8 +398,12 @@ module capture_store (
             else $error("the live entry flag differs from the entry and the accepting flag");
 
     always @(posedge clk)
-        assert (burst_pending == burst_valid)
+        assert (burst_free == !burst_valid)
             else $error("the store's copy of the request flag differs from the flag");
+
+    always @(posedge clk)
+        assert (!(a_count[3] && issue_ready))
+            else $error("a full A while a read is ready to issue");
 
     // a reset clears A, so no move comes in reset either
     always @(posedge clk)
@@ -398,23 +411,23 @@ module capture_store (
             else $error("a move near an address restart");
 `endif
 
-    // request register B, reset so that no unknown address reaches the pins
+    // request register B, reset so that no unknown address reaches the pins.
+    // It loads in every cycle in which it is free, a write unless a read is
+    // ready to issue; a capture and a readout never run together, so a move
+    // never meets a ready read, and the load in the cycle of a move or a read
+    // issue is the one that the controller takes. The controller uses B only
+    // while it is valid.
     always_ff @(posedge clk or posedge rst)
         if (rst) begin
             burst_write   <= 1'b0;
             burst_address <= '0;
             b_final       <= 1'b0;
             b_last        <= 1'b0;
-        end else if (move) begin
-            burst_write   <= 1'b1;
-            burst_address <= write_burst;
-            b_final       <= a_final;
-            b_last        <= a_last;
-        end else if (read_issue) begin
-            burst_write   <= 1'b0;
-            burst_address <= read_burst;
-            b_final       <= 1'b0;
-            b_last        <= 1'b0;
+        end else if (!burst_valid) begin
+            burst_write   <= !issue_ready;
+            burst_address <= issue_ready ? read_burst : write_burst;
+            b_final       <= !issue_ready && a_final;
+            b_last        <= !issue_ready && a_last;
         end else if (act_end)
             b_final <= 1'b0;
 
