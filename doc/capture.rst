@@ -622,11 +622,26 @@ On ``a1a5fd9`` the committed seed and one other missed the SDRAM clock again
 of A's full bit, a flip-flop of the store, and the request flag, a flip-flop
 that the controller reads as well and that the placer set beside the
 controller; the gate went half way between, 38 columns from the store's logic
-(1.8 and 1.9 ns of route each way). The space and the move now read a copy of
-the request flag, set and cleared with it and kept apart from it in synthesis,
-whose users all sit in the store. The unit bench asserts in every cycle that
-the copy equals the flag, and the assertion was seen to fail with a copy that
-missed the controller's take of a write burst.
+(1.8 and 1.9 ns of route each way). ``0773817`` gave the space and the move a
+copy of the request flag, but synthesis merged the copy back into the flag
+(a keep attribute does not stop it once the flip-flop has been rebuilt with
+its enable), and four of its eight seeds missed the SDRAM clock (114.71 to
+132.12 MHz) on the same gate, or on the move's gate, which the 256 enables of
+B's words and B's request fields pulled to the controller.
+
+Since ``aa42a09`` the store keeps an inverted copy of the request flag, set
+where the flag is clear, which synthesis cannot merge with it; the space and
+the move read it and A's full bit only. The request flag is set from A's full
+bit and the ready read instead of from the move's gate, and B's words and
+request fields load in every cycle in which B is free, a write unless a read
+is ready to issue. The load in the cycle of a move or a read issue is the one
+that the controller takes, because the controller uses B only while it is
+valid, so the move's gate feeds only the store. A capture and a readout never
+run together, so a move never meets a ready read. The unit bench asserts in
+every cycle that the copy is the flag's inverse and that A is never full while
+a read is ready; the first assertion was seen to fail with a copy that misses
+the controller's take of a burst during a readout, the second with a read made
+ready whenever A is full and B busy.
 
 Verification
 ------------

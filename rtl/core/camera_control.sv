@@ -42,9 +42,13 @@ module camera_control (
   logic [4:0] tx_write;
   logic [4:0] tx_read;
   logic [4:0] tx_level;
+  logic [4:0] tx_count;
   logic       tx_push;
   logic       tx_pop;
 
+  // tx_count is the FIFO's level as a counter of its own, so the full test
+  // that refuses a write is one register bit (16 is the only level with bit 4)
+  // and not a subtraction of the two pointers.
   assign tx_level = tx_write - tx_read;
 
   always_ff @(posedge clk_proc)
@@ -66,26 +70,20 @@ module camera_control (
     if (rx_push)
       rx_fifo[rx_write[3:0]] <= rx_byte;
 
-  // register slave
+  // register slave. The address is decoded and the divisor range-checked
+  // when the access is taken, into registers, so the execute cycle starts
+  // from one flag per register.
+  logic is_cc, is_divisor, is_tx, is_rx, is_status, divisor_low;
   logic known;
   logic writable;
   logic refuse;
 
-  always_comb begin
-    known = 1'b1;
-    writable = 1'b1;
-    refuse = 1'b0;
-    case (address)
-      CAM_CC, UART_STATUS: ;
-      UART_DIVISOR: refuse = wdata[15:0] < DIVISOR_MIN;
-      UART_TX:      refuse = tx_level == 5'd16;
-      UART_RX:      writable = 1'b0;
-      default:      known = 1'b0;
-    endcase
-  end
+  assign known    = is_cc || is_divisor || is_tx || is_rx || is_status;
+  assign writable = !is_rx;
+  assign refuse   = (is_divisor && divisor_low) || (is_tx && tx_count[4]);
 
-  assign tx_push = state == EXECUTE && write_q && known && address == UART_TX && !refuse;
-  assign rx_pop = state == EXECUTE && !write_q && address == UART_RX && rx_level != 5'd0;
+  assign tx_push = state == EXECUTE && write_q && is_tx && !tx_count[4];
+  assign rx_pop = state == EXECUTE && !write_q && is_rx && rx_level != 5'd0;
 
   logic framing_event;
   logic overflow_event;
@@ -101,6 +99,12 @@ module camera_control (
       write_q <= 1'b0;
       address <= '0;
       wdata <= '0;
+      is_cc <= 1'b0;
+      is_divisor <= 1'b0;
+      is_tx <= 1'b0;
+      is_rx <= 1'b0;
+      is_status <= 1'b0;
+      divisor_low <= 1'b0;
       camctl_ready <= 1'b0;
       camctl_rdata <= '0;
       camctl_error <= 1'b0;
@@ -108,6 +112,7 @@ module camera_control (
       cc <= '0;
       divisor <= DIVISOR_DEFAULT;
       tx_write <= '0;
+      tx_count <= '0;
       rx_read <= '0;
       framing_error <= 1'b0;
       overflow <= 1'b0;
@@ -117,6 +122,10 @@ module camera_control (
 
       if (tx_push)
         tx_write <= tx_write + 5'd1;
+      if (tx_push && !tx_pop)
+        tx_count <= tx_count + 5'd1;
+      else if (tx_pop && !tx_push)
+        tx_count <= tx_count - 5'd1;
       if (rx_pop)
         rx_read <= rx_read + 5'd1;
 
@@ -130,6 +139,12 @@ module camera_control (
             write_q <= camctl_write;
             address <= camctl_addr;
             wdata <= camctl_write ? camctl_wdata[17:0] : 18'd0;
+            is_cc <= camctl_addr == CAM_CC;
+            is_divisor <= camctl_addr == UART_DIVISOR;
+            is_tx <= camctl_addr == UART_TX;
+            is_rx <= camctl_addr == UART_RX;
+            is_status <= camctl_addr == UART_STATUS;
+            divisor_low <= camctl_wdata[15:0] < DIVISOR_MIN;
             state <= EXECUTE;
           end
         end
@@ -156,11 +171,10 @@ module camera_control (
             camctl_error <= 1'b1;
             refused <= 1'b1;
           end else begin
-            case (address)
-              CAM_CC:       cc <= wdata[3:0];
-              UART_DIVISOR: divisor <= wdata[15:0];
-              default: ;
-            endcase
+            if (is_cc)
+              cc <= wdata[3:0];
+            if (is_divisor)
+              divisor <= wdata[15:0];
           end
         end
 
@@ -176,7 +190,7 @@ module camera_control (
   logic [15:0] tx_timer;
   logic        tx_busy;
 
-  assign tx_pop = !tx_busy && tx_level != 5'd0;
+  assign tx_pop = !tx_busy && tx_count != 5'd0;
 
   always_ff @(posedge clk_proc or posedge rst_proc) begin
     if (rst_proc) begin
@@ -314,5 +328,11 @@ module camera_control (
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk_proc)
+    assert (tx_count == tx_level)
+      else $error("the transmit FIFO's level counter differs from its pointers");
+`endif
 
 endmodule

@@ -195,6 +195,12 @@ module net_transmit (
     logic [7:0]  copy_flight_addr [2];
     logic [31:0] telemetry_r;
     logic        telemetry_copied;
+    // The release is a register: the FIFO's read pointer and its valid flag
+    // sit with the FIFO's memory, and a release computed in the same cycle
+    // crossed that distance twice (the flag in, the release out). The FIFO
+    // sees a release a cycle later, so its flag still shows the released slot
+    // in the cycle after the release; telemetry_present masks that cycle.
+    logic        telemetry_present, telemetry_release_next;
     logic [1:0]  readout_full, readout_first_line;
     logic        send_slot, line_zero, record_ended;
     logic [6:0]  copy_words;
@@ -203,14 +209,15 @@ module net_transmit (
     logic        readout_take, telemetry_start;
 
     assign telemetry_read_addr = copy_read;
-    assign telemetry_discard   = copy_state == COPY_IDLE && telemetry_valid && !telemetry_on;
+    assign telemetry_present   = telemetry_valid && !telemetry_release;
+    assign telemetry_discard   = copy_state == COPY_IDLE && telemetry_present && !telemetry_on;
     assign telemetry_copied    = copy_state == COPY_TELEMETRY && copy_flight[1]
                                  && copy_flight_addr[1] == 8'(TELEMETRY_WORDS - 1);
-    assign telemetry_release   = telemetry_discard || (telemetry_copied && telemetry_valid);
+    assign telemetry_release_next = telemetry_discard || (telemetry_copied && telemetry_present);
     assign readout_ready       = copy_state == COPY_READOUT;
     assign readout_take        = readout_valid && readout_ready;
     assign record_ended        = readout_take && readout_last;
-    assign telemetry_start     = telemetry_valid && telemetry_on && !telemetry_full;
+    assign telemetry_start     = telemetry_present && telemetry_on && !telemetry_full;
 
     // the first two words are repacked so that the type leads the payload
     always_comb
@@ -226,6 +233,14 @@ module net_transmit (
 
     always_ff @(posedge clk)
         telemetry_r <= telemetry_read_data;
+
+    // A reset of this side resets the FIFO's read side as well, so a release
+    // that it cuts is not owed.
+    always_ff @(posedge clk or posedge rst)
+        if (rst)
+            telemetry_release <= 1'b0;
+        else
+            telemetry_release <= telemetry_release_next;
 
     always_ff @(posedge clk or posedge rst)
         if (rst) begin
@@ -273,10 +288,10 @@ module net_transmit (
                     copy_flight         <= {copy_flight[0], copy_read != 8'(TELEMETRY_WORDS)};
                     copy_flight_addr[0] <= copy_read;
                     copy_flight_addr[1] <= copy_flight_addr[0];
-                    copy_write          <= copy_flight[1] && telemetry_valid;
+                    copy_write          <= copy_flight[1] && telemetry_present;
                     copy_addr           <= {1'b0, copy_flight_addr[1]};
                     copy_data           <= telemetry_r;
-                    if (!telemetry_valid)
+                    if (!telemetry_present)
                         copy_state <= COPY_IDLE;
                     else if (telemetry_copied) begin
                         copy_state     <= COPY_IDLE;
@@ -524,6 +539,11 @@ module net_transmit (
         if (state == LOAD && source == SOURCE_READOUT)
             assert (readout_stop == (readout_first ? telemetry_ip_none : readout_none))
                 else $error("the registered readout destination flag is stale at a load");
+
+    // the FIFO still shows a slot in the cycle after its release
+    always @(posedge clk)
+        assert (!(telemetry_release && telemetry_release_next))
+            else $error("a telemetry slot released twice");
 `endif
 
     always_ff @(posedge clk or posedge rst)

@@ -468,6 +468,44 @@ def test_telemetry_full(t):
     t.counters(log, {"telemetry_sent": 3, "telemetry_dropped": 1})
 
 
+def test_telemetry_off_waiting(t):
+    # Telemetry is switched off while one datagram waits in the sender, held
+    # by the MAC before its start, and two in the FIFO: all three are dropped
+    # uncounted, the FIFO's slots are released once each, and the next
+    # datagram after telemetry is on again leaves.
+    rng = random.Random(37)
+    s = Script()
+    setup_telemetry(s)
+    s.add("tx_hold", 1)
+    expected = []
+    for number in range(50, 53):
+        frame = telemetry_frames(rng, 3, number)
+        packet = packet_words(rng, number, 0)
+        s.slopes(number, frame)
+        s.packet(packet)
+        s.add("proc_idle", 600)
+    s.write(0x0B0A, 0)
+    s.write(0x0B04, 2)
+    s.add("wait", 200)
+    s.add("tx_hold", 0)
+    s.add("quiet")
+    # the FIFO takes a new datagram after the drops
+    s.write(0x0B0A, 1)
+    s.write(0x0B04, 2)
+    s.add("wait", 200)
+    frame = telemetry_frames(rng, 5, 53)
+    packet = packet_words(rng, 53, 0)
+    s.slopes(53, frame)
+    s.packet(packet)
+    s.add("proc_idle", 900)
+    expected.append(telemetry_frame(ref.telemetry_payload(packet, frame)))
+    s.add("quiet")
+    s.counters()
+    log = t.run(s)
+    t.frames(log, expected)
+    t.counters(log, {"telemetry_sent": 1})
+
+
 def readout_line(rng, line):
     pixels = [rng.randrange(4096) for _ in range(240)]
     return pixels, ref.readout_record(5, line, 17, pixels)
@@ -952,6 +990,7 @@ def test_readout_none(t):
 
 
 TESTS = [test_arp, test_icmp, test_drops, test_register, test_apply, test_telemetry, test_telemetry_full,
+         test_telemetry_off_waiting,
          test_telemetry_reset, test_priority, test_readout_records, test_reset, test_proc_reset, test_registers,
          test_record_cut, test_staged, test_keep, test_announce, test_drop_order, test_readout_none]
 
