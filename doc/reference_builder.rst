@@ -169,6 +169,16 @@ refused-write flag. A UART_RX read removes the oldest byte in its execute
 cycle. Refused are UART_DIVISOR writes whose bits 15:0 are below 16 and
 UART_TX writes while the transmit FIFO holds 16 bytes.
 
+The address is decoded and the divisor range-checked into one flag per
+register when the request is taken, and the transmit FIFO keeps its level in a
+counter of its own, whose bit 4 is the full flag, so the execute cycle starts
+from registers. The level counter replaced a subtraction of the pointers on
+the write path, which with the decode and the refusal made 10 LUT levels and
+limited the processing clock on two seeds of ``0773817`` (119.15 and
+117.56 MHz, ``runs/pnr/integration.md``). The bench asserts in every cycle
+that the counter equals the difference of the pointers, and the assertion was
+seen to fail with a counter that misses a decrement.
+
 UART
 ~~~~
 

@@ -230,7 +230,15 @@ a frame in the MAC.
 A telemetry datagram is copied when the FIFO shows a committed datagram,
 telemetry is on and the telemetry part of the buffer is free. The copier reads
 the 171 words, writes each two cycles later, and then releases the datagram in
-the FIFO and offers the copy to the arbiter. When the FIFO shows no datagram in
+the FIFO and offers the copy to the arbiter. The release is a register, because
+the FIFO's read pointer and valid flag sit with its memory: on the committed
+seed of ``0773817`` (123.44 MHz) the flag crossed to the transmitter and the
+release crossed back in one cycle. The FIFO takes the release a cycle later
+and still shows the released datagram in the cycle after it, which the copier
+masks, so a datagram is released once. The bench asserts that no release
+follows a release in the next cycle; test ``telemetry_off_waiting``, which
+turns telemetry off while three datagrams wait, fails on it with the mask
+removed. When the FIFO shows no datagram in
 any cycle of the copy, its read side has been reset, and the copy is abandoned
 without a release. While telemetry is off, the FIFO's datagrams are released
 without a copy and a datagram in the buffer is dropped, neither of them
@@ -406,6 +414,8 @@ apply            staged read-back, no apply at a status reply, apply at the end 
 telemetry        four masks (0 to 112 pairs), watchdog packet, overlapping frames,    edge and flat words swapped
                  aborted frame, telemetry off
 telemetry_full   fourth datagram dropped and counted while the link is held           FIFO full at three instead of two
+telemetry_off_   telemetry off while one datagram is held and two wait: all three     copier's mask of the released datagram removed
+waiting          dropped uncounted, the next one after it is on again sent
 telemetry_reset  Ethernet reset with the FIFO full, processing reset with the FIFO    read side not reset by the processing reset
                  pointers away from 0
 priority         order of five sources after a held frame, readout interleaved        telemetry and ICMP priorities swapped

@@ -374,6 +374,59 @@ over 600 s); seed 3 came out of it and routed in 2,743 s and met every clock
 was written; they stop at 4,500 s. The change did not remove the stalls; which arcs were left was not
 read. `make pnr-seeds` fails on this netlist.
 
+The netlist of `0773817` (2026-12-23, eight seeds side by side) gives
+every correlator multiplier two constant look-up tables of its own for CE0,
+RST0 and the sign and source selects, and the capture store a copy of the
+request flag. What nextpnr-ecp5 does with a DSP block's pins was read in its
+bitstream writer (`ecp5/bitstream.cc`, `tieoff_dsp_ports`): an open data pin
+is tied through the CIB input mux, but an open clock, enable, reset, sign or
+select pin is skipped, so it gets no tie at all, and a constant on it is
+routed from the one constant driver. Every seed routed, for the first time
+on eight: 1,884 to 2,569 s. Seeds 1 to 4 were run a second time alongside
+with `--debug-router` (the same trajectories); in the last 3,000 arcs of seed 1, whose router went
+through a slower phase at the end (95 to 199 s per thousand arcs, none
+left after 1,509 s of routing), 1,239 were arcs of the constant-one net and
+234 of the constant-zero net; on seed 2 170 and 404 (and 241 of the register file's reset copy). The constant nets still
+feed 764 distributed RAM write enables, 1,115 of their unused address
+inputs, 712 carry inputs and the selects of the 14 inferred multipliers
+(counted in the routed netlist of seed 1), but no seed stalled on them.
+
+Timing: the processing clock met 120 MHz on six of eight seeds (124.41 to
+139.06 MHz), against two or three of four before; the committed seed reached
+119.15 MHz and seed 4 117.56 MHz, both on camera control's write path (the
+transmit FIFO's level as a subtraction of its pointers, the full test, the
+address decode and the refusal into the divisor's enable, 10 LUT levels, 8.39
+and 8.51 ns). The SDRAM clock missed on seeds 2 to 5 (114.71 to 132.12 MHz):
+synthesis had merged the store's copy of the request flag back into the flag
+(`(* keep *)` does not survive the rebuild of a flip-flop with its enable;
+a two-flip-flop test module showed the same), so the gate of A's space again
+sat beside the controller (seeds 2 and 5), and on seed 3 the move's gate did,
+pulled by the 256 enables of B's words. The committed seed also missed the
+RGMII transmit clock (123.44 MHz): the telemetry FIFO's valid flag went to a
+gate of the transmitter 33 rows away and the release came back in the same
+cycle, 2.60 and 2.74 ns of route. Seeds 6, 7 and 8 met every clock.
+`make crossings`: 319 pairs, 77 above three levels, deepest 8.00.
+
+```
+clock                  target      seed1      seed2      seed3      seed4
+clk_pixel               80.00     112.99     114.72     113.71     111.64
+clk_proc               120.00    119.15!     124.41     125.14    117.56!
+clk_rgmii_tx           125.00    123.44!     137.40     125.14     137.36
+eth_rxc                125.00     161.89     183.92     177.94     178.13
+clk_sdram              133.33     159.13    132.12!    124.33!    128.21!
+seed results: seed1 FAIL, seed2 FAIL, seed3 FAIL, seed4 FAIL
+extra seeds 5 to 8: clk_proc 139.06 124.60 131.46 129.58,
+                    clk_sdram 114.71! 147.89 159.16 161.34; seeds 6 to 8 pass
+```
+
+The next netlist, `6245344`, takes all three causes: the store's copy is
+inverted (set where the flag is clear), which synthesis cannot merge, and B's
+words and fields load in every cycle in which B is free, so the move's gate
+feeds only the store; camera control decodes its address and range-checks the
+divisor into registers at the take and keeps the FIFO level in a counter; the
+telemetry release is a register. `aa42a09`, the store change alone, was
+stopped in placement in favour of it.
+
 The placement picture `placement.png` is of `a7bfe6a`, seed 1, the committed
 seed, which met every clock (colours from `tools/placement_plot.py`): the
 correlator (red) fills the middle, the right and the bottom, the
