@@ -58,7 +58,7 @@ Full-size runs are outside CI:
 Each figure names the run and commit it comes from.
 
 Full-device runs of the whole image (`make pnr-seeds`, nextpnr-ecp5 0.11.1,
-static placer, router1, `runs/pnr/integration.md`, 2026-12-22 and 2026-12-23; seeds 5 to 8 of `83b1936`, `a7bfe6a` and `a1a5fd9` are extra runs outside the target rule). Frequencies
+static placer, router1, `runs/pnr/integration.md`, 2026-12-22 and 2026-12-23; seeds 5 to 8 of `83b1936`, `a7bfe6a`, `a1a5fd9`, `0773817` and `6245344` are extra runs outside the target rule). Frequencies
 in MHz; every clock not listed (oscillator, RGMII receive) passed in every
 finished run, and no finished run had a hold violation.
 
@@ -148,11 +148,42 @@ finished run, and no finished run had a hold violation.
 | `a1a5fd9` | yes | 1 (committed) | 122.04 | 118.27 | 135.21 | **130.11** | 28 min |
 | `a1a5fd9` | yes | 2 | **123.41** | 115.81 | 133.80 | 150.60 | 33 min |
 | `a1a5fd9` | yes | 3 | **123.27** | 104.52 | 128.77 | 153.28 | 46 min |
-| `a1a5fd9` | yes | 4 | router1 at 69 arcs left after 2,171 s of routing, batches of 1,058 s, when this table was written; it stops at 4,500 s | | | | |
+| `a1a5fd9` | yes | 4 | router1 at 69 arcs left after 2,171 s of routing, batches of 1,058 s; the run ended with the session before its 4,500 s limit | | | | |
 | `a1a5fd9` | yes | 5 (extra) | 128.97 | 117.76 | 128.65 | 118.46 | 32 min |
-| `a1a5fd9` | yes | 6 (extra) | router1 at 46 arcs left, batches of 439 s, when this table was written | | | | |
+| `a1a5fd9` | yes | 6 (extra) | router1 at 169 arcs left after 3,427 s of routing; the run ended with the session | | | | |
 | `a1a5fd9` | yes | 7 (extra) | 124.91 | 119.30 | 130.80 | 149.84 | 32 min |
-| `a1a5fd9` | yes | 8 (extra) | router1 at 172 arcs left, last batch over 20 min, when this table was written | | | | |
+| `a1a5fd9` | yes | 8 (extra) | 129.10 | 104.47 | 141.96 | **128.07** | 73 min (last 1,000 arcs 2,111 s) |
+| `0773817` | yes | 1 (committed) | **119.15** | 112.99 | **123.44** | 159.13 | 43 min |
+| `0773817` | yes | 2 | 124.41 | 114.72 | 137.40 | **132.12** | 35 min |
+| `0773817` | yes | 3 | 125.14 | 113.71 | 125.14 | **124.33** | 35 min |
+| `0773817` | yes | 4 | **117.56** | 111.64 | 137.36 | **128.21** | 34 min |
+| `0773817` | yes | 5 (extra) | 139.06 | 107.32 | 130.40 | **114.71** | 31 min |
+| `0773817` | yes | 6 (extra) | 124.60 | 120.98 | 148.43 | 147.89 | 36 min |
+| `0773817` | yes | 7 (extra) | 131.46 | 113.64 | 128.85 | 159.16 | 33 min |
+| `0773817` | yes | 8 (extra) | 129.58 | 120.26 | 136.05 | 161.34 | 35 min |
+| `6245344` | yes | 1 (committed) | **121.43** | 126.90 | 150.85 | 147.25 | 38 min |
+| `6245344` | yes | 2 | **135.69** | 122.29 | 136.54 | 164.69 | 32 min |
+| `6245344` | yes | 3 | **132.17** | 112.64 | 144.95 | 158.53 | 34 min |
+| `6245344` | yes | 4 | **125.22** | 119.43 | 138.77 | 155.50 | 35 min |
+| `6245344` | yes | 5 (extra) | 120.95 | 111.06 | 142.92 | 169.23 | 34 min |
+| `6245344` | yes | 6 (extra) | **114.97** | 116.90 | 134.34 | 155.42 | 36 min |
+| `6245344` | yes | 7 (extra) | 135.24 | 120.22 | 142.25 | 153.19 | 34 min |
+| `6245344` | yes | 8 (extra) | 128.44 | 110.00 | 142.31 | 166.28 | 33 min |
+
+At `6245344`, the netlist of the head, **`make pnr-seeds` passes**: the
+committed seed 1 and seeds 2, 3 and 4 meet every clock, hold included
+(processing 121.43, 135.69, 132.17 and 125.22 MHz, pixel 112.64 to 126.90,
+RGMII transmit 136.54 to 150.85, SDRAM 147.25 to 164.69 MHz), and every seed
+routed, in 32 to 38 minutes. Of the four extra seeds run beside them, three
+meet every clock and seed 6 misses the processing clock (114.97 MHz, the fit's
+slot handshake), so the processing clock's margin is thin (known issue 1).
+The netlist before it, `0773817`, was the first on which all eight seeds
+routed: each correlator multiplier takes its control and select pins from
+constant look-up tables of its own instead of the one constant net, whose
+arcs into those pins had stalled router1 (known issue 2). Its misses (camera
+control's write path, the capture store's chain and the telemetry release)
+were removed in `aa42a09` and `6245344`; `runs/pnr/integration.md` has each
+path. The placement picture `runs/pnr/placement.png` is of `6245344` seed 1.
 
 At `a7bfe6a` the **committed seed 1 and seeds 3 and 4 met every clock**, hold
 included (processing 122.49, 122.85 and 124.41 MHz), the first netlist on
@@ -200,7 +231,7 @@ registers, which removed it.
 | Processing units alone | 160 MHz | all but the correlator (124.58 and 120.13 MHz) and the reconstructor (153.44 and 154.61 MHz) | `runs/timing/README.md`, `make ooc-units` at `23d2830` |
 | Units of the other domains alone | a third above their clocks | all pass, the MAC, stack and register unit together 158.96 MHz against 166 | `runs/timing/other_domains.md` |
 | Logic depth, processing domain | 8 levels | 8 levels at most (correlator 11 before) | `runs/timing/README.md` |
-| Paths between units | at most 3 levels (`make crossings`) | not met: 77 to 91 pairs above 3, deepest 8 to 9 levels (78 to 80 above 3, deepest 7.25 to 8.00 at `d39f630`, `83b1936` and `a7bfe6a`); the worst paths of the full-device runs fell to 5 to 6 levels | `runs/timing/crossings.md`, netlists `1c76843` to `255d45c`; `make crossings` after `make pnr-seeds` at `d39f630`, `83b1936`, `a7bfe6a`, `runs/pnr/integration.md` |
+| Paths between units | at most 3 levels (`make crossings`) | not met: 77 to 91 pairs above 3, deepest 8 to 9 levels (77 to 80 above 3, deepest 7.25 to 9.00 at `d39f630`, `83b1936`, `a7bfe6a`, `0773817` and `6245344`; at `6245344` 79 pairs, deepest 9 levels from the register demultiplexer's address into the register file's decode); the worst paths of the full-device runs fell to 5 to 6 levels | `runs/timing/crossings.md`, netlists `1c76843` to `255d45c`; `make crossings` after `make pnr-seeds` at `d39f630`, `83b1936`, `a7bfe6a`, `0773817`, `6245344`, `runs/pnr/integration.md` |
 | Capture at minimum blanking | the camera's rate | 317.3 MB/s over 582 frames, worst FIFO fill 4 of 512 (7 in `i_capture`), refresh overhead 1.09% | `make sim-full` at `f9dc3e3` and `f61f923` (the same figures), `z_capture_582` |
 | Readout rate | what telemetry leaves | 110.1 MB/s of UDP payload, 108.2 to 108.9 MB/s beside telemetry | the same run and `l_telemetry_readout` |
 | Telemetry | one datagram per frame at 2,000 frames/s, none dropped during a readout | every frame packet compared with the model, 5 frames inside 2 readouts, TLM_DROPPED 0, spacing 496 to 502 us at 2,000 frames/s | `make sim-full` at `f9dc3e3`, `l_telemetry_readout` |
@@ -236,81 +267,34 @@ MULT18X18D of 156, 4 EHXPLLL of 4, 8 global buffers and 93 pins.
 
 ## Known issues
 
-1. `make pnr-seeds` fails: it needs the committed seed and one other to meet
-   every clock, and every seed to route. At `a7bfe6a` the committed seed 1
-   and seeds 3 and 4 meet every clock (122.49 to 124.41 MHz) but seed 2
-   stalls in router1 (item 2). At `a1a5fd9` (the head's netlist) the
-   committed seed misses the SDRAM clock (130.11 MHz, item 12), seeds 2 and 3
-   meet every clock, and seed 4 stalled. The
-   worst processing paths of the routed seeds of the last two netlists are
-   8.0 to 8.4 ns: the register file's address into the integrators' table
-   read, the reconstructor's pass state into its column base, and the
-   correlator's queue levels into its slot flag. At `38aad8c` the committed seed 1 meets every clock
-   (121.55 MHz), seeds 2 and 3 reach 119.27 and 119.89 MHz (the correlator's
-   event queue flag through its input handshake, and the reconstructor's
-   record count into its read bank, 19 to 21 steps with 6.4 to 6.5 ns of
-   routing), and seed 4 meets 120 MHz but misses the RGMII transmit and SDRAM
-   clocks (item 12). Until `bab1ca8` the timing summary accepted a figure
-   0.5% below its target; it would have passed seed 3, and no recorded pass
-   relied on it. Earlier, the processing clock missed 120 MHz on the
-   committed seed. At `77b1113`
-   seeds 3 and 4 met every clock (120.29 and 122.58 MHz), seed 1, the
-   committed seed, reached 112.45 MHz (capture report into the capture
-   registers' access decision, 10 steps, 7.06 ns of routing) and seed 2 met
-   the processing clock but missed the SDRAM clock (item 12). The netlists
-   `7155807`, `f61f923` and `255d45c` removed each reported path (the capture
-   registers' check, the capture store's address, the correlator's pass end
-   and input reset, the reference builder's position, frame control's
-   falling-edge reset and loss flag, the fit's slot decode, the
-   reconstructor's pass start) and reached only 101.10 to 118.34 MHz on the
-   ten seeds that routed, every seed limited by a different path with 6.7 to
-   8.8 ns of routing. Before `77b1113`,
-   commit `a527a04`
-   met every clock on seed 2 (121.76 MHz, no hold violation), but the same
-   netlist reached 98.36 and 113.82 MHz on seeds 1 and 4 and stalled on
-   seed 3, and every later netlist has missed it on every seed (85.87 to
-   117.26 MHz, `runs/pnr/integration.md`). Each unit of the processing domain
-   is within eight logic levels, and all but the correlator and the
-   reconstructor meet 160 MHz alone. The limiting paths ran between units
-   (fit and correlator, register file and correlator, capture registers and
-   the demultiplexer, frame control and the integrators, the packet tap)
-   through 15 to 31 cells with 6 to 9 ns of routing until `a5db53e`; at
-   `9c19e09` and `f9dc3e3` they lie mostly inside the reconstructor's set
-   control (17 steps, 6.9 to 8.4 ns of routing), which `77b1113` registers.
-   Each fix moved the worst path elsewhere. The cause is routing distance on a
-   device whose middle the correlator fills (49,000 flip-flops, 58%). The
-   attempts are recorded in `runs/pnr/closure.md` (flow options, registers on
-   the reported paths, lane regions), `runs/timing/README.md` (every unit
-   alone, logic depth, resets and enables), `runs/pnr/floorplan.md` (lane
-   floorplans) and `runs/pnr/integration.md` (registers between units). Until
-   the clock is met the image cannot ship.
-2. Router1 stalls on some seeds. On `a7bfe6a` seeds 2, 5 and 7 of eight
-   stalled (17 to 94 arcs left). A rerun of seed 2 with `--debug-router`
-   showed that the arcs router1 kept ripping up were those of the
-   constant-zero net, from its one driver on the left edge, into the
-   correlator multipliers' RST0, CE1, CLK1 and SOURCE pins (1,707 of the last
-   3,000 arcs; runs/pnr/integration.md). `a1a5fd9` leaves CE1 to CE3, CLK1 to
-   CLK3 and RST1 to RST3 open; four of its eight seeds still went into the
-   same slow phase (seed 3 came out of it after 2,743 s; seeds 4, 6 and 8 had
-   not when this was written), and whether the remaining arcs are again the constant net
-   (RST0, CE0 and the select pins stay tied, because the block's tie-off of
-   an open pin is not documented in what was read) was not checked. A
-   register-driven reset and select per multiplier, or a constant driver per
-   DSP row, are the next things to try. Without the floorplan four of eleven
-   full-device runs stalled with about half of every batch of arcs ripped up.
-   The floorplan that fixes the lanes' hard blocks and the calibration
-   table's block RAMs routed ten runs (router1 788 to 2,353 s), but `4ec1cfb`
-   seed 1 stalled with it too (14,099 arcs left after 1,859 s of routing),
-   and it does not improve the timing. Since then `ff898ee` seed 2,
-   `1c76843` seed 2, `2663c7e` seed 1 and `f9dc3e3` seeds 1 and 2 stalled
-   with 96 to 552 arcs left, while `98780df`, `a5db53e` and `9c19e09` routed
-   on all four seeds. A router2 congestion map put the overuse on the lanes
-   and, out of proportion, on the calibration table. A stalled seed is stopped
-   after 4,500 s and counts as failed, so a netlist that routes on some seeds
-   only cannot be released. `77b1113` and `7155807` routed all four seeds in
-   20 to 46 minutes; `f61f923` seed 2 (41 arcs left after 2,769 s of
-   routing) and `255d45c` seed 3 stalled again. The cause of the stalls at a
-   few hundred arcs has not been found.
+1. The processing clock meets 120 MHz with little margin. At `6245344`
+   `make pnr-seeds` passes: the committed seed 1 and seeds 2 to 4 meet every
+   clock, hold included (processing 121.43, 135.69, 132.17 and
+   125.22 MHz), and every seed routes; but the committed seed's margin is
+   1.2%, and of the four extra seeds run beside them (outside the rule) seed
+   6 missed the processing clock (114.97 MHz, the fit's slot phase through
+   its credit and slot flags into the slot's subaperture register, 8.70 ns
+   with 6.9 ns of route). Every netlist before `6245344` failed the rule
+   (`runs/pnr/integration.md` and the table above): the last ones on the
+   capture store's chain of advance conditions, camera control's write path
+   and the telemetry release, earlier on paths between units spread over the
+   device. The cause of the thin margin is routing distance on a device
+   whose middle the correlator fills (49,000 flip-flops, 58%); the attempts
+   are recorded in `runs/pnr/closure.md`, `runs/timing/README.md`,
+   `runs/pnr/floorplan.md` and `runs/pnr/integration.md`.
+2. Router1 stalled on some seeds of every netlist until `a1a5fd9` (a seed
+   stalled with 14 to 14,099 arcs left and was stopped at 4,500 s). A debug
+   rerun put the constant-zero net's arcs into the correlator multipliers'
+   control and select pins at the head of the arcs router1 kept ripping up,
+   and the place and route tool ties no open clock, enable, reset, sign or
+   select pin of a DSP block. Since `0773817` each multiplier takes those
+   pins from two constant look-up tables of its own, and all sixteen seeds of
+   `0773817` and `6245344` routed (31 to 43 min). The constant-one net still
+   feeds 764 distributed RAM write enables (720 of them the correlator lanes'
+   delay memories) and 1,239 of the last 3,000 arcs of `0773817` seed 1, whose
+   router slowed to 199 s per thousand arcs at the end, were its arcs; it did
+   not stall, but a local driver for those write enables is the next step if
+   a seed does.
 3. The correlator alone reaches 124.58 and 120.13 MHz against 160 MHz on two
    seeds: about a thousand endpoints miss, spread over its 28,000 flip-flops,
    with no single path to fix. The reconstructor alone reaches 153.44 and
@@ -355,26 +339,22 @@ MULT18X18D of 156, 4 EHXPLLL of 4, 8 global buffers and 93 pins.
     that arrives while the first is passed on is dropped and counted in
     NET_DROP_BUSY. The host retries it.
 12. Network units together (MAC, stack, register unit) reach 158.96 MHz out of
-    context against 166 MHz. The RGMII transmit clock missed 125 MHz on two
-    full-device runs (`ff898ee` seed 1, 118.64 MHz; `f9dc3e3` seed 4,
-    118.05 MHz) and `7155807` seed 2 (120.80 MHz, the telemetry FIFO's valid
-    flag and the transmitter's release in one loop, registered in `255d45c`)
-    and passed on the others. The SDRAM clock missed 133.33 MHz on eleven of
-    the routed seeds since `a527a04` (108.35 to 131.82 MHz), last on
-    `f9dc3e3` seed 4 (122.73 MHz), on `77b1113` seed 2 (111.97 MHz, the
-    capture store's move into the frame base's enable, 8.18 ns of routing,
-    moved off in `bade415`) and on `f61f923` seed 3 (130.96 MHz, the store's
-    chain of advance conditions, 7 LUTs), and on `38aad8c` seeds 2 and 4
-    (130.92 and 126.18 MHz, the same chain, 17 steps) where seed 4 also
-    missed the RGMII transmit clock (116.54 MHz, the transmitter's readout
-    line flag into its readout room flag). On `83b1936` the SDRAM clock missed
-    on four of eight seeds and on `a1a5fd9` on seeds 1 and 5 (130.11 and
-    118.46 MHz), every time on the capture store's chain of advance
-    conditions, which began at a LUT of the store that the placer had put 38
-    to 63 columns away from all its inputs and outputs; registering the gate
-    in `a7bfe6a` moved the exile to the next gate of the chain. A region for
-    the store, or a shorter chain, was not tried. The limiting paths of the two
-    `f9dc3e3` seed 4 misses were not read before their machine was replaced.
+    context against 166 MHz. On the whole device the RGMII transmit and SDRAM
+    clocks met their targets on all eight seeds of `6245344` (RGMII transmit
+    134.34 to 150.85 MHz, SDRAM 147.25 to 169.23 MHz). Before it they missed
+    on some seed of most netlists: the RGMII transmit clock last on `0773817`
+    seed 1 (123.44 MHz, the telemetry FIFO's valid flag and the transmitter's
+    release in one cycle, now a registered release), the SDRAM clock on
+    eleven routed seeds from `a527a04` to `38aad8c` and on four to five seeds
+    each of `83b1936`, `a1a5fd9` and `0773817` (114.71 to 132.12 MHz), every
+    time on the capture store's chain of advance conditions, which began at a
+    gate that the placer set half way to the SDRAM controller because one of
+    its inputs or its output also fed the controller. `6245344` gives the
+    store an inverted copy of the request flag and loads B whenever it is
+    free, so the chain's gates feed only the store (`doc/capture.rst`). The
+    margins on eight seeds are 7% (RGMII transmit) and 10% (SDRAM) at least.
+    The limiting paths of the two `f9dc3e3` seed 4 misses were not read
+    before their machine was replaced.
 13. The capture FIFO's true fill reached 7 entries in `i_capture` at
     `f9dc3e3`, the 7 derived in the capture chapter, far inside its 512.
 14. Line coverage of the top-level scenarios (`make sim-coverage` at

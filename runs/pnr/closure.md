@@ -1,9 +1,14 @@
 # Processing clock closure attempts
 
-The processing clock (120 MHz) has not been met on the full device. Every
-other clock meets its target in every finished run. Three different attempts
-have been made so far, each on the worst paths that the previous runs
-reported.
+Since `6245344` the processing clock and every other clock meet their
+targets on the committed seed and the three other seeds of `make pnr-seeds`
+(121.43 to 135.69 MHz for the processing clock; `integration.md`). The
+sections below are the record of the earlier attempts, written while the
+clock was not met; their figures belong to the netlists they name.
+
+The processing clock (120 MHz) had not been met on the full device when
+this record was begun. Three different attempts were made, each on the
+worst paths that the previous runs reported.
 
 ## Flow options
 

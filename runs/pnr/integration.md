@@ -372,7 +372,10 @@ over 600 s); seed 3 came out of it and routed in 2,743 s and met every clock
 (processing 123.27 MHz, SDRAM 153.28 MHz), while seeds 4, 6 and 8 were at 69,
 46 and 172 arcs left, with batches of 7 to over 20 minutes, when this record
 was written; they stop at 4,500 s. The change did not remove the stalls; which arcs were left was not
-read. `make pnr-seeds` fails on this netlist.
+read. `make pnr-seeds` fails on this netlist. Afterwards seed 8 routed after
+4,370 s (its last thousand arcs took 2,111 s) and missed the SDRAM clock
+(128.07 MHz); seeds 4 and 6 ended with the session before their limit, at 69
+and 169 arcs left.
 
 The netlist of `0773817` (2026-12-23, eight seeds side by side) gives
 every correlator multiplier two constant look-up tables of its own for CE0,
@@ -427,7 +430,53 @@ divisor into registers at the take and keeps the FIFO level in a counter; the
 telemetry release is a register. `aa42a09`, the store change alone, was
 stopped in placement in favour of it.
 
-The placement picture `placement.png` is of `a7bfe6a`, seed 1, the committed
+The netlist of `6245344` (2026-12-23, eight seeds side by side) passes
+`make pnr-seeds`: the committed seed 1 and seeds 2, 3 and 4 meet every clock
+with no hold violation in their logs, and every seed routed, in 1,934 to
+2,266 s. Of the extra seeds, 5, 7 and 8 meet every clock and seed 6 missed
+the processing clock (114.97 MHz) on the fit's slot handshake: the slot phase
+register, placed 19 rows from the credit and slot flags, through the slot's
+open flag 16 columns back to the lookup into the slot's subaperture
+register, 8.70 ns with 6.9 ns of route. The committed seed's worst
+processing path (8.24 ns) runs from the result buffer's read pointer into its
+distributed RAM with 1.97 ns of route. The capture store, camera control and
+the telemetry release no longer appear among the worst paths of any seed.
+`make crossings`: 318 pairs, 79 above three levels, deepest 9.00 (the
+register demultiplexer's address into the register file's decode).
+
+Excerpt of `make pnr-seeds` (`tools/timing_summary.py`, MHz; the rule's
+four seeds and the four extra ones):
+
+```
+clock                  target      seed1      seed2      seed3      seed4      seed5      seed6      seed7      seed8
+clk_pixel               80.00     126.90     122.29     112.64     119.43     111.06     116.90     120.22     110.00
+clk_proc               120.00     121.43     135.69     132.17     125.22     120.95    114.97!     135.24     128.44
+clk_rgmii_tx           125.00     150.85     136.54     144.95     138.77     142.92     134.34     142.25     142.31
+eth_rxc                125.00     146.28     169.35     155.40     170.53     190.11     191.46     161.16     176.03
+clk_sdram              133.33     147.25     164.69     158.53     155.50     169.23     155.42     153.19     166.28
+seed results: seed1 pass, seed2 pass, seed3 pass, seed4 pass, seed5 pass, seed6 FAIL, seed7 pass, seed8 pass
+seed 1: nextpnr exit 0, 2266 s   seed 2: 1934 s   seed 3: 2054 s   seed 4: 2107 s
+```
+
+Before and after, the four seeds of the rule (processing clock in MHz, the
+other clocks as misses):
+
+| Netlist | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Other clocks missed | Rule |
+|---|---|---|---|---|---|---|
+| `a7bfe6a` | 122.49 | stalled | 122.85 | 124.41 | none | fails (seed 2) |
+| `a1a5fd9` | 122.04 | 123.41 | 123.27 | stalled | SDRAM on seed 1 | fails |
+| `0773817` | 119.15 | 124.41 | 125.14 | 117.56 | RGMII tx on seed 1, SDRAM on 2 to 4 | fails |
+| `6245344` | 121.43 | 135.69 | 132.17 | 125.22 | none | passes |
+
+The placement picture `placement.png` is of `6245344`, seed 1, the committed
+seed, which met every clock: the correlator (red) fills the middle, the right
+and the bottom, the reconstructor (green) the left middle, the fit (blue) and
+the register file (pink) the top middle with the capture store (teal) beside
+them, the integrators (brown), telemetry builder (dark red) and reference
+builder (navy) the top right, the calibration table (magenta) a block RAM row
+across the top third, and the Ethernet transmitter (purple), register unit
+(cyan), stack receiver (lime) and stack registers (olive) the bottom left.
+The picture before it was of `a7bfe6a`, seed 1, the committed
 seed, which met every clock (colours from `tools/placement_plot.py`): the
 correlator (red) fills the middle, the right and the bottom, the
 reconstructor (green) the left middle, the fit (blue) and the register file
