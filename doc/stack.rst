@@ -398,50 +398,50 @@ access is not answered in 64 cycles. ``make -C tb/unit/net_stack plant`` plants
 one fault per test in a copy of the RTL and passes only when every test fails
 on its fault.
 
-===============  ===================================================================  =============================================
-Test             Checks                                                               Planted fault
-===============  ===================================================================  =============================================
-arp              reply to a request for the own address, none for a foreign one       ARP reply with operation 1
-icmp             echo replies with 0, 1 and 1,472 data bytes, receive gaps, stalls    ICMP checksum not inverted
-drops            bad checksum, total length too large and too small, header length    more-fragments flag ignored
-                 6, two fragments, foreign MAC and IP (also with a bad checksum and
-                 as a fragment), EtherType, port, echo reply
-register         request words and source for 0 to 1,472 bytes, response frame,       ``response_sent`` without waiting for tx_busy
-                 ``response_sent`` after the gap, full request buffer counted busy,
-                 echo request not held back by it, malformed response
-apply            staged read-back, no apply at a status reply, apply at the end of    apply tagged by any response
-                 the control response, traffic on the new addresses
-telemetry        four masks (0 to 112 pairs), watchdog packet, overlapping frames,    edge and flat words swapped
-                 aborted frame, telemetry off
-telemetry_full   fourth datagram dropped and counted while the link is held           FIFO full at three instead of two
-telemetry_off_   telemetry off while one datagram is held and two wait: all three     copier's mask of the released datagram removed
-waiting          dropped uncounted, the next one after it is on again sent
-telemetry_reset  Ethernet reset with the FIFO full, processing reset with the FIFO    read side not reset by the processing reset
-                 pointers away from 0
-priority         order of five sources after a held frame, readout interleaved        telemetry and ICMP priorities swapped
-                 with telemetry and responses under transmit stalls
-readout_records  a record of 100 words, one of 130 words, then a whole one            short record not completed
-reset            Ethernet reset inside a received and inside a sent frame, echo       receive byte position not reset
-                 request right after, access in the first cycle after, address
-                 kept, counters cleared
-proc_reset       processing reset while a datagram is completed, frame 0 again        builder fill not reset
-registers        defaults, unknown addresses, write to a counter refused              counter writes accepted
-record_cut       Ethernet reset while a datagram is completed, processing reset       datagram committed without being open
-                 while a copied datagram is in the MAC, readout record cut by a
-                 capture reset
-staged           staged telemetry settings inactive until NET_APPLY bit 1, readout    settings active at once
-                 keeps the destination of its first line
-keep             staged and active addresses, destination, ports and TLM_CONTROL      active IP address reset by the Ethernet reset
-                 kept through an Ethernet reset, a staged address applied after it,
-                 first readout line after it sent to the active destination
-announce         one announcement after the reset, after an apply (behind the         no announcement after a reset
-                 response) and after another reset, a dropped one sent again after
-                 2^20 cycles
-drop_order       frames that break several rules, UDP length inside the total, ARP    echo request without a buffer not counted taken
-                 and echo requests with full reply buffers, counts add up
-readout_none     lines without destination dropped and counted, a destination set     held destination not none at a first line
-                 in mid-readout used from the next first line
-===============  ===================================================================  =============================================
+=====================  ===================================================================  =============================================
+Test                   Checks                                                               Planted fault
+=====================  ===================================================================  =============================================
+arp                    reply to a request for the own address, none for a foreign one       ARP reply with operation 1
+icmp                   echo replies with 0, 1 and 1,472 data bytes, receive gaps, stalls    ICMP checksum not inverted
+drops                  bad checksum, total length too large and too small, header length    more-fragments flag ignored
+                       6, two fragments, foreign MAC and IP (also with a bad checksum and
+                       as a fragment), EtherType, port, echo reply
+register               request words and source for 0 to 1,472 bytes, response frame,       ``response_sent`` without waiting for tx_busy
+                       ``response_sent`` after the gap, full request buffer counted busy,
+                       echo request not held back by it, malformed response
+apply                  staged read-back, no apply at a status reply, apply at the end of    apply tagged by any response
+                       the control response, traffic on the new addresses
+telemetry              four masks (0 to 112 pairs), watchdog packet, overlapping frames,    edge and flat words swapped
+                       aborted frame, telemetry off
+telemetry_full         fourth datagram dropped and counted while the link is held           FIFO full at three instead of two
+telemetry_off_waiting  telemetry off while one datagram is held and two wait: all three     copier's mask of the released datagram removed
+                       dropped uncounted, the next one after it is on again sent
+telemetry_reset        Ethernet reset with the FIFO full, processing reset with the FIFO    read side not reset by the processing reset
+                       pointers away from 0
+priority               order of five sources after a held frame, readout interleaved        telemetry and ICMP priorities swapped
+                       with telemetry and responses under transmit stalls
+readout_records        a record of 100 words, one of 130 words, then a whole one            short record not completed
+reset                  Ethernet reset inside a received and inside a sent frame, echo       receive byte position not reset
+                       request right after, access in the first cycle after, address
+                       kept, counters cleared
+proc_reset             processing reset while a datagram is completed, frame 0 again        builder fill not reset
+registers              defaults, unknown addresses, write to a counter refused              counter writes accepted
+record_cut             Ethernet reset while a datagram is completed, processing reset       datagram committed without being open
+                       while a copied datagram is in the MAC, readout record cut by a
+                       capture reset
+staged                 staged telemetry settings inactive until NET_APPLY bit 1, readout    settings active at once
+                       keeps the destination of its first line
+keep                   staged and active addresses, destination, ports and TLM_CONTROL      active IP address reset by the Ethernet reset
+                       kept through an Ethernet reset, a staged address applied after it,
+                       first readout line after it sent to the active destination
+announce               one announcement after the reset, after an apply (behind the         no announcement after a reset
+                       response) and after another reset, a dropped one sent again after
+                       2^20 cycles
+drop_order             frames that break several rules, UDP length inside the total, ARP    echo request without a buffer not counted taken
+                       and echo requests with full reply buffers, counts add up
+readout_none           lines without destination dropped and counted, a destination set     held destination not none at a first line
+                       in mid-readout used from the next first line
+=====================  ===================================================================  =============================================
 
 Timing
 ------
