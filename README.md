@@ -224,7 +224,7 @@ registers, which removed it.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Latency, last pixel to last command bit | at most 25 us | 11.967 us maximum (11,966.879 ns); 11.967 us (11,966.906 ns) over 773 frames of the full set | `make sim-ci` in the clean-clone CI runs at `f9dc3e3`, `77b1113`, `7155807`, `f61f923` and `38aad8c` (the same figures), 73 frames of 11 scenarios; `make sim-full` at `f9dc3e3`, `77b1113` and `f61f923` (the same figures) |
+| Latency, last pixel to last command bit | at most 25 us | 11.967 us maximum (11,966.879 ns); 11.967 us (11,966.906 ns) over 773 frames of the full set | `make sim-ci` in the clean-clone CI runs at `f9dc3e3`, `77b1113`, `7155807`, `f61f923`, `38aad8c` and `0e91439` (the same figures), 73 frames of 11 scenarios; `make sim-full` at `f9dc3e3`, `77b1113` and `f61f923` (the same figures) |
 | Latency spread | at most one 120 MHz cycle, 8.33 ns | 4.238 ns measured (4.996 ns over the full set); derived bound 6.77 ns | the same runs; bound in the specification, "Command launch" |
 | Slopes, commands and telemetry against the model | bit exact | 15 of 15 CI scenarios pass; 33 of 33 full scenarios pass | the same runs; CI at `7155807` and `f61f923`, `make sim-full` and `make sim-coverage` (33 of 33) at `f61f923` and `7155807` |
 | Line coverage of `rtl/` by the top-level scenarios | 90% (`make sim-coverage`) | 95.4%, 5,782 of 6,063 lines | `make sim-coverage` at `7155807`, `runs/sim/coverage.md` |
@@ -238,7 +238,7 @@ registers, which removed it.
 | Register round trip at the pins | none set | 2.099 us for one access, 75.772 us for the longest setup packet at `f9dc3e3`; at `f61f923` 1.627 us is the shortest round trip of any scenario and 75.772 us the longest | the same; `make sim-full` at `f61f923`, every scenario |
 | Register protocol models | no error, no deadlock | 725,898 and 1,935,836 states, 54 s and 65 s | `make model`, 2026-12-21, `runs/murphi` |
 | Model tests | every rule of the specification | 426 pass | `make test-model` in the CI runs at `f9dc3e3`, `77b1113` and `38aad8c` |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 8 of 8 steps passed in 1,230 s (20.5 min) at `92aae5e` (the code of the head, `a1a5fd9`) beside four place and route runs (test-units 337 s, sim-ci 632 s, synth 462 s beside them, plant-check 216 s); 8 of 8 in 1,240 s (20.7 min) at `ed2422d` (the code of `a7bfe6a`) beside eight place and route runs (test-units 341 s, sim-ci 633 s, synth 459 s beside them, plant-check 223 s, 6 of 6 plants caught, latency 11,966.879 ns maximum and 4.238 ns spread over 73 frames); 8 of 8 in 1,215 s (20.3 min) at `6861382` beside four place and route runs (test-units 356 s, sim-ci 597 s, synth 511 s beside them, plant-check 221 s); 8 of 8 in 1,455 s (24.3 min, above the aim) at `ef650dd` (the code of the head) on this session's machine with nothing else running: test-units 421 s, sim-ci 764 s, synth 578 s beside them, plant-check 216 s; the same machine took 1,163 s (19.4 min) at `38aad8c` beside four place and route runs: test-units 315 s, sim-ci 579 s, synth 415 s beside them, plant-check 226 s; 8 of 8 in 1,154 s at `7155807` and 1,315 s at `f61f923`; at `255d45c` 7 of 8, plant-check failed on a planted row whose anchor line the fit's change had rewritten (fixed in `6f9df4c`). 8 of 8 steps passed in 560 s (9.3 min) at `77b1113` beside four place and route runs and two simulations: test-units 162 s, sim-ci 278 s, synth 229 s beside them, plant-check 97 s. 8 of 8 in 1,093 s (18.2 min) at `f9dc3e3` on a machine shared with eight place and route runs and two simulations (load about 15 on 15 cores): test-units 345 s, sim-ci 527 s, synth 465 s beside them, plant-check 189 s. At `2663c7e` 1,585 s and at `98780df` 2,575 s before the unit benches, scenarios and plants ran side by side | `.ci/run`, 2026-12-22 |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 8 of 8 steps passed in 1,488 s (24.8 min, above the aim) at `0e91439` (the code of `6245344`) beside a full-length simulation of six scenarios at a time and the planted-fault simulations (test-units 415 s, sim-ci 744 s, synth 578 s beside them, plant-check 274 s, 6 of 6 plants caught, latency 11,966.879 ns maximum and 4.238 ns spread over 73 frames); at `6ce3655` 7 of 8 in 1,507 s, the docs step failed on a table cell of the stack document (fixed in `0e91439`); 8 of 8 in 1,380 s at `0773817` beside eight place and route runs; 8 of 8 steps passed in 1,230 s (20.5 min) at `92aae5e` (the code of the head, `a1a5fd9`) beside four place and route runs (test-units 337 s, sim-ci 632 s, synth 462 s beside them, plant-check 216 s); 8 of 8 in 1,240 s (20.7 min) at `ed2422d` (the code of `a7bfe6a`) beside eight place and route runs (test-units 341 s, sim-ci 633 s, synth 459 s beside them, plant-check 223 s, 6 of 6 plants caught, latency 11,966.879 ns maximum and 4.238 ns spread over 73 frames); 8 of 8 in 1,215 s (20.3 min) at `6861382` beside four place and route runs (test-units 356 s, sim-ci 597 s, synth 511 s beside them, plant-check 221 s); 8 of 8 in 1,455 s (24.3 min, above the aim) at `ef650dd` (the code of the head) on this session's machine with nothing else running: test-units 421 s, sim-ci 764 s, synth 578 s beside them, plant-check 216 s; the same machine took 1,163 s (19.4 min) at `38aad8c` beside four place and route runs: test-units 315 s, sim-ci 579 s, synth 415 s beside them, plant-check 226 s; 8 of 8 in 1,154 s at `7155807` and 1,315 s at `f61f923`; at `255d45c` 7 of 8, plant-check failed on a planted row whose anchor line the fit's change had rewritten (fixed in `6f9df4c`). 8 of 8 steps passed in 560 s (9.3 min) at `77b1113` beside four place and route runs and two simulations: test-units 162 s, sim-ci 278 s, synth 229 s beside them, plant-check 97 s. 8 of 8 in 1,093 s (18.2 min) at `f9dc3e3` on a machine shared with eight place and route runs and two simulations (load about 15 on 15 cores): test-units 345 s, sim-ci 527 s, synth 465 s beside them, plant-check 189 s. At `2663c7e` 1,585 s and at `98780df` 2,575 s before the unit benches, scenarios and plants ran side by side | `.ci/run`, 2026-12-22 |
 | Planted faults | every one caught | 6 of 6 in CI at `f9dc3e3`, `77b1113` and `38aad8c`; 31 of 31 in `make sim-plants` | the CI runs; `make sim-plants` at `f61f923`, `77b1113`, `f9dc3e3`, `a5db53e` and `98780df` |
 | Slope noise, 1,000 e- a pixel, 10 e- read | none set | 0.126 px RMS | `runs/slope_noise` |
 
@@ -372,8 +372,17 @@ MULT18X18D of 156, 4 EHXPLLL of 4, 8 global buffers and 93 pins.
     the synthesis beside them (578 s) set it. The same machine took 1,163 s
     at `38aad8c` beside four place and route runs, and an earlier session's
     machine 560 s at `77b1113`; the cause of the spread was not established
-    and the run time was not reduced.
-16. Release runs not done: bitstream, gate-level smoke test of the netlist, a
-    four-state run of the whole top level, and a tool that compares the
-    routed delay of every clock crossing with its bound.
+    and the run time was not reduced. At `0e91439` it took 1,488 s beside a
+    full-length simulation and the planted-fault simulations.
+16. Release runs not done: gate-level smoke test of the netlist, a four-state
+    run of the whole top level, and a tool that compares the routed delay of
+    every clock crossing with its bound. The bitstream packs: `ecppack
+    --compress` (the `make bitstream` rule) on the routed `6245344` seed 1
+    gave 1,498,081 bytes (`runs/pnr/integration.md`). For the four-state run,
+    Icarus Verilog 13 did not elaborate the RTL (a loop variable inside a
+    size cast in the reconstructor's set control, and a field of a struct
+    array element in the integrators, stopped it with an error and an
+    internal assertion), and the synthesis tool's cell library models DP16KD
+    only as a black box, so neither an RTL nor a gate-level four-state run was
+    built.
 17. The field upgrade (confidence measure) is not built.

@@ -458,6 +458,9 @@ seed results: seed1 pass, seed2 pass, seed3 pass, seed4 pass, seed5 pass, seed6 
 seed 1: nextpnr exit 0, 2266 s   seed 2: 1934 s   seed 3: 2054 s   seed 4: 2107 s
 ```
 
+The routed seed 1 packs: `ecppack --compress` of its configuration (the
+`make bitstream` rule) wrote a 1,498,081-byte bitstream in 7.5 s.
+
 Before and after, the four seeds of the rule (processing clock in MHz, the
 other clocks as misses):
 
