@@ -243,27 +243,31 @@ registers, which removed it.
 | Slope noise, 1,000 e- a pixel, 10 e- read | none set | 0.126 px RMS | `runs/slope_noise` |
 
 Utilization per unit from `make utilization` (synthesis with the unit
-boundaries kept, 2026-12-22, at `f9dc3e3`), against the requirements'
-estimates. LUTs count a CCU2C as 2 and a distributed RAM as 6 LUT4 positions.
+boundaries kept, 2026-12-23, at `abaec4b`, the code of `6245344`), against the requirements'
+estimates. LUTs count a CCU2C as 2 and a distributed RAM as 6 LUT4 positions;
+the correlator lanes' LUTs include the 144 constant look-up tables of their
+multipliers.
 
 | Unit | LUTs | Estimate | FFs | Block RAM | Estimate | Multipliers | Estimate |
 |---|---|---|---|---|---|---|---|
 | Camera Link receiver, dark/flat | 1,560 | 2,500 | 2,168 | 59 | 62 | 2 | 2 |
-| Correlator lanes (12) | 21,787 | 31,200 | 25,752 | 24 | 24 | 72 | 72 |
-| Correlator control | 1,584 | | 2,408 | 1 | | 0 | |
-| Subpixel fit, slope scaling | 1,902 | 1,800 | 1,800 | 0 | 0 | 1 | 4 |
-| Reference builder | 678 | 1,500 | 545 | 2 | 2 | 0 | 0 |
-| Reconstructor | 4,107 | 2,500 | 5,199 | 48 | 48 | 8 | 8 |
-| Integrators, command link, frame control | 1,061 | 1,500 | 1,191 | 2 | 1 | 3 | 2 |
-| Register file, demultiplexer, camera control | 1,563 | | 1,071 | 0 | | 0 | |
-| MAC, UDP/IP, register protocol | 7,149 | 6,000 | 6,492 | 11 | 8 | 0 | 0 |
-| SDRAM controller, capture, readout | 1,691 | 2,700 | 2,236 | 3 | 6 | 0 | 0 |
-| Top level, resets, core glue | 759 | | 550 | 0 | | 0 | |
-| Image | 43,841 | 49,700 | 49,412 | 150 | 151 | 86 | 88 |
+| Correlator lanes (12) | 21,941 | 31,200 | 25,752 | 24 | 24 | 72 | 72 |
+| Correlator control | 1,589 | | 2,409 | 1 | | 0 | |
+| Subpixel fit, slope scaling | 1,895 | 1,800 | 1,804 | 0 | 0 | 1 | 4 |
+| Reference builder | 644 | 1,500 | 546 | 2 | 2 | 0 | 0 |
+| Reconstructor | 4,112 | 2,500 | 5,243 | 48 | 48 | 8 | 8 |
+| Integrators, command link, frame control | 1,067 | 1,500 | 1,194 | 2 | 1 | 3 | 2 |
+| Register file, demultiplexer, camera control | 1,598 | | 1,076 | 0 | | 0 | |
+| MAC, UDP/IP, register protocol | 7,210 | 6,000 | 6,495 | 11 | 8 | 0 | 0 |
+| SDRAM controller, capture, readout | 1,699 | 2,700 | 2,249 | 3 | 6 | 0 | 0 |
+| Top level, resets, core glue | 756 | | 551 | 0 | | 0 | |
+| Image | 44,071 | 49,700 | 49,487 | 150 | 151 | 86 | 88 |
 
-After place and route (`a527a04`, seed 2, `runs/pnr/integration.md`) the image takes 46,025
-TRELLIS_COMB of 83,640 (55%), 49,173 flip-flops (58%), 150 DP16KD of 208, 86
-MULT18X18D of 156, 4 EHXPLLL of 4, 8 global buffers and 93 pins.
+After place and route (`6245344`, seed 1, `runs/pnr/integration.md`) the image
+takes 46,630 TRELLIS_COMB of 83,640 (55%), 49,178 flip-flops (58%), 868
+distributed RAM write ports, 150 DP16KD of 208, 86 MULT18X18D of 156, 4
+EHXPLLL of 4, 8 global buffers and 93 pins (at `a527a04` 46,025 TRELLIS_COMB
+and 49,173 flip-flops).
 
 ## Known issues
 
