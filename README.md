@@ -148,9 +148,9 @@ finished run, and no finished run had a hold violation.
 | `a1a5fd9` | yes | 1 (committed) | 122.04 | 118.27 | 135.21 | **130.11** | 28 min |
 | `a1a5fd9` | yes | 2 | **123.41** | 115.81 | 133.80 | 150.60 | 33 min |
 | `a1a5fd9` | yes | 3 | **123.27** | 104.52 | 128.77 | 153.28 | 46 min |
-| `a1a5fd9` | yes | 4 | router1 at 69 arcs left after 2,171 s of routing, batches of 1,058 s; the run ended with the session before its 4,500 s limit | | | | |
+| `a1a5fd9` | yes | 4 | router1 at 69 arcs left after 2,171 s of routing, batches of 1,058 s; stopped before its 4,500 s limit, when every run on the machine was stopped | | | | |
 | `a1a5fd9` | yes | 5 (extra) | 128.97 | 117.76 | 128.65 | 118.46 | 32 min |
-| `a1a5fd9` | yes | 6 (extra) | router1 at 169 arcs left after 3,427 s of routing; the run ended with the session | | | | |
+| `a1a5fd9` | yes | 6 (extra) | router1 at 169 arcs left after 3,427 s of routing; stopped with the same runs | | | | |
 | `a1a5fd9` | yes | 7 (extra) | 124.91 | 119.30 | 130.80 | 149.84 | 32 min |
 | `a1a5fd9` | yes | 8 (extra) | 129.10 | 104.47 | 141.96 | **128.07** | 73 min (last 1,000 arcs 2,111 s) |
 | `0773817` | yes | 1 (committed) | **119.15** | 112.99 | **123.44** | 159.13 | 43 min |
@@ -185,34 +185,28 @@ control's write path, the capture store's chain and the telemetry release)
 were removed in `aa42a09` and `6245344`; `runs/pnr/integration.md` has each
 path. The placement picture `runs/pnr/placement.png` is of `6245344` seed 1.
 
-At `a7bfe6a` the **committed seed 1 and seeds 3 and 4 met every clock**, hold
-included (processing 122.49, 122.85 and 124.41 MHz), the first netlist on
-which the committed seed and another did; but **seed 2 stalled in router1**
-(94 arcs left, stopped at 4,500 s), as did the extra seeds 5 and 7, so
-`make pnr-seeds` fails on its rule that every seed routes (the summary tool
-checks that rule since `2885d17`). A debug rerun of seed 2 showed the
-constant-zero net's arcs into the correlator multipliers' control pins as the
-arcs that router1 kept ripping up. `a1a5fd9`, the netlist of the head, leaves
-the nine of those pins that no register uses open; on it seeds 1, 2, 5 and 7
-routed in 28 to 33 min and seed 3 in 46 min, seeds 2 and 3 met every clock,
-the committed seed 1 met the processing clock (122.04 MHz) but missed the
-SDRAM clock (130.11 MHz, a gate of the capture store placed 38 columns from
-its inputs and outputs), and seed 4 and the extra seeds 6 and 8 were still
-in router1 with 46 to 172 arcs left and batches of 7 to over 20 minutes when
-this was written, so the stalls are not removed. The
-netlists `d39f630` and `83b1936` before them met the processing clock on one
-and six seeds but not on the committed seed.
+Before it, at `a7bfe6a`, the committed seed 1 and seeds 3 and 4 met every
+clock (processing 122.49, 122.85 and 124.41 MHz), but seed 2 stalled in
+router1 (94 arcs left, stopped at 4,500 s), as did the extra seeds 5 and 7, so
+`make pnr-seeds` failed on its rule that every seed routes (checked since
+`2885d17`). A debug rerun of seed 2 showed the constant-zero net's arcs into
+the correlator multipliers' control pins as the arcs that router1 kept
+ripping up. `a1a5fd9` left the nine of those pins that no register uses open;
+on it seeds 2 and 3 met every clock, the committed seed missed the SDRAM
+clock (130.11 MHz), and seeds 4 and 6 were still in router1 when they were
+stopped with the machine's other runs. The netlists `d39f630` and `83b1936` before them met the processing
+clock on one and six seeds but not on the committed seed.
 
-At `38aad8c` all four seeds routed and the **committed seed 1 met every
-clock**, hold included (processing 121.55 MHz), for the first time. No second
+At `38aad8c` all four seeds routed and the committed seed 1 met every
+clock, hold included (processing 121.55 MHz), for the first time. No second
 seed did: seeds 2 and 3 missed the processing clock by 0.61 and 0.11 MHz, and
 seed 4 met it (123.37 MHz) but missed the RGMII transmit and SDRAM clocks, so
-`make pnr-seeds` still fails. Before it, the processing clock was
-**not met on the committed seed**. At `77b1113`
+`make pnr-seeds` still failed. Before it, the processing clock was
+not met on the committed seed. At `77b1113`
 all four seeds routed and seeds 3 and 4 met every clock, hold included; the
 committed seed 1 missed the processing clock (112.45 MHz, capture report into
 the capture registers' access decision) and seed 2 the SDRAM clock
-(111.97 MHz, a clock enable of the capture store), so `make pnr-seeds` fails.
+(111.97 MHz, a clock enable of the capture store), so `make pnr-seeds` failed.
 The three netlists after it (`7155807`, `f61f923`, `255d45c`) each removed the
 worst paths of the one before and missed the processing clock on every seed
 (101.10 to 118.34 MHz), each seed on yet another path, and two seeds stalled
@@ -238,7 +232,7 @@ registers, which removed it.
 | Register round trip at the pins | none set | 2.099 us for one access, 75.772 us for the longest setup packet at `f9dc3e3`; at `f61f923` 1.627 us is the shortest round trip of any scenario and 75.772 us the longest | the same; `make sim-full` at `f61f923`, every scenario |
 | Register protocol models | no error, no deadlock | 725,898 and 1,935,836 states, 54 s and 65 s | `make model`, 2026-12-21, `runs/murphi` |
 | Model tests | every rule of the specification | 426 pass | `make test-model` in the CI runs at `f9dc3e3`, `77b1113` and `38aad8c` |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 8 of 8 steps passed in 1,488 s (24.8 min, above the aim) at `0e91439` (the code of `6245344`) beside a full-length simulation of six scenarios at a time and the planted-fault simulations (test-units 415 s, sim-ci 744 s, synth 578 s beside them, plant-check 274 s, 6 of 6 plants caught, latency 11,966.879 ns maximum and 4.238 ns spread over 73 frames); at `6ce3655` 7 of 8 in 1,507 s, the docs step failed on a table cell of the stack document (fixed in `0e91439`); 8 of 8 in 1,380 s at `0773817` beside eight place and route runs; 8 of 8 steps passed in 1,230 s (20.5 min) at `92aae5e` (the code of the head, `a1a5fd9`) beside four place and route runs (test-units 337 s, sim-ci 632 s, synth 462 s beside them, plant-check 216 s); 8 of 8 in 1,240 s (20.7 min) at `ed2422d` (the code of `a7bfe6a`) beside eight place and route runs (test-units 341 s, sim-ci 633 s, synth 459 s beside them, plant-check 223 s, 6 of 6 plants caught, latency 11,966.879 ns maximum and 4.238 ns spread over 73 frames); 8 of 8 in 1,215 s (20.3 min) at `6861382` beside four place and route runs (test-units 356 s, sim-ci 597 s, synth 511 s beside them, plant-check 221 s); 8 of 8 in 1,455 s (24.3 min, above the aim) at `ef650dd` (the code of the head) on this session's machine with nothing else running: test-units 421 s, sim-ci 764 s, synth 578 s beside them, plant-check 216 s; the same machine took 1,163 s (19.4 min) at `38aad8c` beside four place and route runs: test-units 315 s, sim-ci 579 s, synth 415 s beside them, plant-check 226 s; 8 of 8 in 1,154 s at `7155807` and 1,315 s at `f61f923`; at `255d45c` 7 of 8, plant-check failed on a planted row whose anchor line the fit's change had rewritten (fixed in `6f9df4c`). 8 of 8 steps passed in 560 s (9.3 min) at `77b1113` beside four place and route runs and two simulations: test-units 162 s, sim-ci 278 s, synth 229 s beside them, plant-check 97 s. 8 of 8 in 1,093 s (18.2 min) at `f9dc3e3` on a machine shared with eight place and route runs and two simulations (load about 15 on 15 cores): test-units 345 s, sim-ci 527 s, synth 465 s beside them, plant-check 189 s. At `2663c7e` 1,585 s and at `98780df` 2,575 s before the unit benches, scenarios and plants ran side by side | `.ci/run`, 2026-12-22 |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 8 of 8 steps passed in 1,488 s (24.8 min, above the aim) at `0e91439` (the code of `6245344`) beside a full-length simulation of six scenarios at a time and the planted-fault simulations (test-units 415 s, sim-ci 744 s, synth 578 s beside them, plant-check 274 s, 6 of 6 plants caught, latency 11,966.879 ns maximum and 4.238 ns spread over 73 frames); at `6ce3655` 7 of 8 in 1,507 s, the docs step failed on a table cell of the stack document (fixed in `0e91439`); 8 of 8 in 1,380 s at `0773817` beside eight place and route runs; 8 of 8 steps passed in 1,230 s (20.5 min) at `92aae5e` (the code of `a1a5fd9`) beside four place and route runs (test-units 337 s, sim-ci 632 s, synth 462 s beside them, plant-check 216 s); 8 of 8 in 1,240 s (20.7 min) at `ed2422d` (the code of `a7bfe6a`) beside eight place and route runs (test-units 341 s, sim-ci 633 s, synth 459 s beside them, plant-check 223 s, 6 of 6 plants caught, latency 11,966.879 ns maximum and 4.238 ns spread over 73 frames); 8 of 8 in 1,215 s (20.3 min) at `6861382` beside four place and route runs (test-units 356 s, sim-ci 597 s, synth 511 s beside them, plant-check 221 s); 8 of 8 in 1,455 s (24.3 min, above the aim) at `ef650dd` (the code of the head) on this session's machine with nothing else running: test-units 421 s, sim-ci 764 s, synth 578 s beside them, plant-check 216 s; the same machine took 1,163 s (19.4 min) at `38aad8c` beside four place and route runs: test-units 315 s, sim-ci 579 s, synth 415 s beside them, plant-check 226 s; 8 of 8 in 1,154 s at `7155807` and 1,315 s at `f61f923`; at `255d45c` 7 of 8, plant-check failed on a planted row whose anchor line the fit's change had rewritten (fixed in `6f9df4c`). 8 of 8 steps passed in 560 s (9.3 min) at `77b1113` beside four place and route runs and two simulations: test-units 162 s, sim-ci 278 s, synth 229 s beside them, plant-check 97 s. 8 of 8 in 1,093 s (18.2 min) at `f9dc3e3` on a machine shared with eight place and route runs and two simulations (load about 15 on 15 cores): test-units 345 s, sim-ci 527 s, synth 465 s beside them, plant-check 189 s. At `2663c7e` 1,585 s and at `98780df` 2,575 s before the unit benches, scenarios and plants ran side by side | `.ci/run`, 2026-12-22 and 2026-12-23 |
 | Planted faults | every one caught | 6 of 6 in CI at `f9dc3e3`, `77b1113`, `38aad8c` and `0e91439`; 31 of 31 in `make sim-plants` | the CI runs; `make sim-plants` at `0e91439` (2,073 s), `f61f923`, `77b1113`, `f9dc3e3`, `a5db53e` and `98780df` |
 | Slope noise, 1,000 e- a pixel, 10 e- read | none set | 0.126 px RMS | `runs/slope_noise` |
 

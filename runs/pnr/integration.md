@@ -374,7 +374,7 @@ over 600 s); seed 3 came out of it and routed in 2,743 s and met every clock
 was written; they stop at 4,500 s. The change did not remove the stalls; which arcs were left was not
 read. `make pnr-seeds` fails on this netlist. Afterwards seed 8 routed after
 4,370 s (its last thousand arcs took 2,111 s) and missed the SDRAM clock
-(128.07 MHz); seeds 4 and 6 ended with the session before their limit, at 69
+(128.07 MHz); seeds 4 and 6 were stopped with the machine's other runs before their limit, at 69
 and 169 arcs left.
 
 The netlist of `0773817` (2026-12-23, eight seeds side by side) gives
