@@ -363,8 +363,8 @@ and 49,173 flip-flops).
     MAC receiver's non-gigabit and broken-preamble branches, MDIO command
     refusals, and the camera control's error answers and register reads. The
     unit benches were not run with coverage. `make sim-full` (33 of 33) and
-    `make sim-plants` (31 of 31) ran at `f9dc3e3` and again at `77b1113` with
-    the same figures.
+    `make sim-plants` (31 of 31) ran at `f9dc3e3`, at `77b1113` and on the
+    code of `6245344` (`4938b13`, `0e91439`) with the same figures.
 15. The CI run at `ef650dd` took 1,455 s (24.3 min) on an otherwise idle
     machine, above the aim of about twenty minutes; the scenarios (764 s) and
     the synthesis beside them (578 s) set it. The same machine took 1,163 s
