@@ -221,7 +221,7 @@ registers, which removed it.
 | Latency, last pixel to last command bit | at most 25 us | 11.967 us maximum (11,966.879 ns); 11.967 us (11,966.906 ns) over 773 frames of the full set | `make sim-ci` in the clean-clone CI runs at `f9dc3e3`, `77b1113`, `7155807`, `f61f923`, `38aad8c` and `0e91439` (the same figures), 73 frames of 11 scenarios; `make sim-full` at `f9dc3e3`, `77b1113`, `f61f923` and `4938b13` (the code of `6245344`; the same figures, 33 of 33 in 3,014 s) |
 | Latency spread | at most one 120 MHz cycle, 8.33 ns | 4.238 ns measured (4.996 ns over the full set); derived bound 6.77 ns | the same runs; bound in the specification, "Command launch" |
 | Slopes, commands and telemetry against the model | bit exact | 15 of 15 CI scenarios pass; 33 of 33 full scenarios pass | the same runs; CI at `7155807`, `f61f923` and `0e91439`, `make sim-full` and `make sim-coverage` (33 of 33) at `f61f923` and `7155807`, `make sim-full` (33 of 33) at `4938b13` |
-| Line coverage of `rtl/` by the top-level scenarios | 90% (`make sim-coverage`) | 95.4%, 5,782 of 6,063 lines | `make sim-coverage` at `7155807`, `runs/sim/coverage.md` |
+| Line coverage of `rtl/` by the top-level scenarios | 90% (`make sim-coverage`) | 95.5%, 5,908 of 6,187 lines (95.4%, 5,782 of 6,063, at `7155807`) | `make sim-coverage` at `abaec4b` (the code of `6245344`, 33 of 33 in 3,705 s) and `7155807`, `runs/sim/coverage.md` |
 | Processing units alone | 160 MHz | all but the correlator (124.58 and 120.13 MHz) and the reconstructor (153.44 and 154.61 MHz) | `runs/timing/README.md`, `make ooc-units` at `23d2830` |
 | Units of the other domains alone | a third above their clocks | all pass, the MAC, stack and register unit together 158.96 MHz against 166 | `runs/timing/other_domains.md` |
 | Logic depth, processing domain | 8 levels | 8 levels at most (correlator 11 before) | `runs/timing/README.md` |
@@ -356,8 +356,8 @@ and 49,173 flip-flops).
 13. The capture FIFO's true fill reached 7 entries in `i_capture` at
     `f9dc3e3`, the 7 derived in the capture chapter, far inside its 512.
 14. Line coverage of the top-level scenarios (`make sim-coverage` at
-    `7155807`, `runs/sim/coverage.md`) is 95.4% of the lines of `rtl/`
-    (5,782 of 6,063, target 90%), with 33 of 33 scenarios passed. Not reached
+    `abaec4b`, `runs/sim/coverage.md`) is 95.5% of the lines of `rtl/`
+    (5,908 of 6,187, target 90%), with 33 of 33 scenarios passed. Not reached
     at the top level: a capture FIFO that fills (the capture writer's abort
     marker, 60% of its lines), the spare register of the register slice, the
     MAC receiver's non-gigabit and broken-preamble branches, MDIO command
