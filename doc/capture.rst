@@ -23,7 +23,8 @@ Module                 Clock           Function
                                        the block RAM output register into a four-word buffer
 ``capture_regs``       processing      register group, request checks, mirror of the SDRAM domain's state
 ``capture_word_sync``  both ways       request word to the SDRAM domain, report back
-``capture_store``      SDRAM           capture state and count, burst assembly, readout sequencing
+``capture_store``      SDRAM           capture state and count, burst assembly, readout sequencing, frame
+                                       number of every stored frame
 ``sdram_controller``   SDRAM           initialization, refresh, bank and row management, BL8 bursts
 ``sdram_io``           SDRAM, SDRAM    I/O registers of every SDRAM pin, the forwarded clock from
                        forward         ``clk_sdram_forward``
@@ -46,7 +47,9 @@ Bits   Contents
 34     abort marker, all other bits 0
 33     last, the 28,800th pair
 32     sof
-31:0   ``{4'b0, x even, 4'b0, x odd}``, the stored word
+31:0   ``{4'b0, x even, 4'b0, x odd}``, the stored word; in a sof entry
+       bits 31:28 and 15:12 hold the frame tag's bits 7:4 and 3:0, which
+       the store engine takes off before the word is stored
 =====  ==================================================
 
 The FIFO reads its block RAM ahead, through the block RAM output register,
@@ -202,15 +205,15 @@ Readout
 -------
 
 A readout request names a stored frame. The store engine waits until the
-readout FIFO has a free slot, writes the two header words ``{frame, line}`` and
-``{count, 16'd0}``, and issues the 15 read bursts of the line through ``B``. The
-read data go straight into the slot, the 120th with the record's last flag. A
+readout FIFO has a free slot, writes the three header words ``{6'd0, frame,
+8'd0, line}``, ``{6'd0, count, number}`` and ``{15'd0, known, 16'd0}``, and
+issues the 15 read bursts of the line through ``B``. The read data go straight into the slot, the 120th with the record's last flag. A
 line record is fetched only when its whole slot is free, so the read data never
 wait. After line 239 the readout stays busy until the sender has taken the
 240th record. A readout cannot be cut short except by a reset of the SDRAM
 domain.
 
-Each of the four slots holds one record of 122 words in 128 words of the
+Each of the four slots holds one record of 123 words in 128 words of the
 block RAM, so a record starts at a fixed address. The write side counts
 completed records and the read side taken records, each in a 3-bit Gray code,
 so a record is committed and becomes visible in the RGMII transmit domain only
@@ -218,12 +221,55 @@ when its last word is written. A record cut by a reset of either side is never
 committed. ``readout_record`` is high while at least one record is in the
 FIFO, counting the one being read. ``readout_valid`` stays high through a
 record as long as ``readout_ready`` is high. With the stream always ready a
-frame takes 245.9 us, 476.3 MB/s (``make -C tb/unit/capture``, 2026-12-21).
+frame takes 248.8 us, 474.6 MB/s (``make -C tb/unit/capture``, 2026-12-23).
 
 CAP_READ_LINES is the number of records of the current or last readout that the
 sender has taken. The read side's count of taken records crosses back in Gray
 code. The count restarts with the FIFO after a transmit reset, and the engine
 adds it to the lines taken before the reset.
+
+Frame numbers
+~~~~~~~~~~~~~
+
+A readout line names the frame number that the processing domain gave the
+stored frame when it started it, the number of the frame's command packet and
+telemetry datagram (the interface document, "Readout datagram"). The pixel and
+processing domains see the same frames in the same order, but the processing
+domain may miss one (a start that the pixel FIFO dropped, a frame during a
+processing reset), and the two domains are reset apart. So the number is not
+counted on the capture side; it is looked up through a frame tag.
+
+- The receiver counts the frame starts of the framer in the pixel domain, an
+  8-bit tag that a pixel reset clears. The capture port gives the tag with
+  every ``capture_sof`` (``capture_tag``), and the pixel FIFO carries it with
+  every sof entry (``pix_tag``). Both copies count the same starts, the
+  capture port's one cycle after the framer and the pixel FIFO's after the
+  fixed pipeline of the correction, so a frame has the same tag on both.
+- At the processing domain's frame start the core writes the tag table, eight
+  entries indexed by tag bits 2:0, each holding tag bits 7:3 and the frame
+  number that the frame gets (``number_write``, ``number_tag``,
+  ``number_value``). The table is distributed RAM in the capture unit, written
+  in the processing domain and read without a clock.
+- The writer puts the tag into the sof entry of the capture FIFO. The store
+  engine keeps the tag of the frame it stores, holds it at the frame's last
+  word, and registers the table entry that the tag indexes in the SDRAM
+  domain. When the frame counts, it writes ``{known, number}`` at the stored
+  index into the number table, 582 entries of 17 bits in one block RAM:
+  known when the entry's tag bits 7:3 equal the frame's, number 0 otherwise.
+- A readout reads the requested frame's entry from the number table into its
+  header.
+
+The table entry is read as a quasi-static word. The processing domain writes
+it within the pixel FIFO's depth (512 pairs, 6.4 us) of the frame's start at
+the receiver, unless the FIFO drops the start, and the store reads it after
+the frame's last pair, at least 28,800 pixel clocks (360 us) after the start.
+The entry is written again only eight frame starts later. A simulation
+assertion in the store fails when the registered entry changed within eight
+SDRAM cycles before the frame counts. An entry that the processing
+domain did not write for the frame holds an older tag, whose bits 7:3 differ,
+unless the processing domain started no frame with that index for 32 frames
+(256 frame starts of the camera, 128 ms at 2,000 frames/s) while the capture
+ran; a frame stored then may show a stale number as known.
 
 Read data timing
 ~~~~~~~~~~~~~~~~
@@ -318,6 +364,8 @@ report (37 bits)        SDRAM to            as the request word                 
 readout record counts   SDRAM, transmit     3-bit Gray code, two flops                        under one transmit period, 8 ns
 readout FIFO words      SDRAM to transmit   block RAM, read after the record count crossed    under two transmit periods, 16 ns
 taken record total      transmit to SDRAM   10-bit Gray code, two flops                       under one SDRAM period, 7.5 ns
+frame number entry      processing to       distributed RAM read without a clock, registered  none, still for 350 us before the read
+                        SDRAM               where the frame ends (Frame numbers)
 alive flags             every FIFO          two flops                                         none, level
 domain resets           every crossing      reset synchronizer, two flops                     none, level
 ======================  ==================  ================================================  ==========================================
@@ -672,20 +720,20 @@ capture and checks every pair of frames 0, 291 and 581. Both exit with a
 failure on any failed check.
 
 ==================================================  ==========================================================
-Test (group)                                        Result (``make -C tb/unit/capture``, 2026-12-21)
+Test (group)                                        Result (``make -C tb/unit/capture``, 2026-12-21 and 23)
 ==================================================  ==========================================================
 arm before the SDRAM is ready (every group)         refused, bit 2, one ``refused`` pulse, ready 200.5 us
                                                     after reset
 4 frames at minimum blanking with a frame aborted   frames 3 and 0 read back word for word, the aborted and
 at pair 5,000, one cut at pair 20,000 without a     the cut frame skipped, the late abort ignored, worst FIFO
-marker, and one with an abort after its last pair   fill 4 words, CAP_FIFO_PEAK 3, SDRAM write rate
+marker, and one with an abort after its last pair   fill 3 words, CAP_FIFO_PEAK 2, SDRAM write rate
 (capture)                                           317.3 MB/s (the camera's), refresh overhead 1.41%,
                                                     longest refresh interval 1,012
 readout while capturing, arm while capturing,       refused, each with an error, bit 2, one ``refused`` pulse
 arm and readout while reading out (capture)         and no other change of CAP_STATUS
 CAP_FRAMES and CAP_READ_FRAME written while         accepted, the readout takes frame 3, the next arm
 capturing (capture)                                 captures 2 frames
-readout of a frame, stream always ready, abort      245.9 us, 476.3 MB/s, CAP_READ_LINES 240, every line once
+readout of a frame, stream always ready, abort      248.8 us, 474.6 MB/s, CAP_READ_LINES 240, every line once
 while it runs (capture)                             and in order, the abort without effect or error
 readout with ``readout_ready`` low one cycle in     every line once, in order, word for word
 four (capture)
@@ -694,6 +742,14 @@ control words 3, 5, 6 and 7, CAP_FRAMES 0 and       refused as above; abort whil
 unknown addresses (capture)
 FIFO read stopped for 30 us in frame 2 of a         that frame dropped after the overflow, 3 frames stored,
 capture of 3 (capture)                              CAP_FIFO_PEAK 512
+frame numbers, the processing side writing the      every header's number and flag as the table held them at
+tag table 0.3 to 6 us after each start (every       the frame's last pair, 720, 480 and 1,761 records known
+group)                                              in the three groups, the sof word read back without its
+                                                    tag
+stored frame 3 with tag bit 7 flipped in its        known 0, number 0 on every line of both frames, 480
+entry, and a frame the processing side skipped,     records unknown
+so that its entry holds the tag of eight frames
+earlier (capture)
 capture of 10 cut by ``camera_lost`` in frame 3     count 2, bit 3, frame 1 read back, frame 2 refused
 (ends)
 arm while the camera is lost (ends)                 accepted, count 0, bit 3, not capturing
@@ -763,6 +819,7 @@ Planted error                              Where                                
 x even and x odd swapped in the word       writer                                              data
 count steps by 2                           store engine                                        count
 frame in place of the count in header 1    store engine                                        readout
+tag bit 7 not compared                     store engine                                        number
 arm during a readout accepted              register group                                      refusal
 no ``refused`` pulse                       register group                                      refusal
 control word with two commands accepted    register group                                      refusal

@@ -30,6 +30,12 @@ and the value of SLOPE_SCALE. The correlator samples it with the sof word, and
 the number advances on ``frame_start``. A SLOPE_SCALE write therefore applies
 from the first frame whose sof word is read after the write is answered.
 
+The core registers the frame tag of the sof word that the correlator takes
+(``pix_tag``). A cycle after each ``frame_start`` it sends that tag and the
+number the frame got to the capture path (``number_write``, ``number_tag``,
+``number_value``), which keeps the number of every stored frame for the
+readout (capture path, "Frame numbers").
+
 A frame is in progress from its ``frame_start`` to its ``frame_last`` or
 ``frame_abort``. A ``frame_last`` with no frame in progress (after a processing
 reset in mid-frame) is ignored. A frame start while a frame is in progress

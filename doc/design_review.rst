@@ -216,10 +216,14 @@ register-bus cases are in ``tests/cases/regbus``.
        frame number, so the host cannot match a read-back frame with its
        telemetry.
      - medium
-     - Not changed. The header carries the stored frame index, as the
-       interface document says, and the host counts from the capture's
-       first frame.
-     - model test of the readout header; listed in the known issues
+     - The header carries the frame number as well, with a flag that says
+       whether it is known. Both receiver ports count frame starts as a tag,
+       the processing domain records the number of each tag at its frame
+       start, and the store keeps the number of every stored frame
+       (capture path, "Frame numbers").
+     - capture unit test of the header words; receiver unit test of the
+       tags; stack unit test of the repack; every readout datagram of the
+       top-level scenarios compared with the model's
    * - R28
      - A CAP_CONTROL write with arm and readout bits both set has no defined
        outcome.

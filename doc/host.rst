@@ -307,9 +307,13 @@ capture_valid                  in      1            pixel           raw pixel pa
 capture_data                   in      [23:0]       pixel           ``{x odd, x even}`` raw 12-bit pixels
 capture_sof, capture_last      in      1            pixel           first and last (28,800th) pair of a frame
 capture_abort                  in      1            pixel           the frame in progress broke the accepted timing
+capture_tag                    in      [7:0]        pixel           frame tag, valid with capture_sof (capture path, "Frame numbers")
 clk_proc, rst_proc             in      1            processing
 cap_*                          slave   as above     processing      capture register group
 camera_lost                    in      1            processing      camera declared lost
+number_write                   in      1            processing      pulse at the processing domain's frame start
+number_tag                     in      [7:0]        processing      tag of the frame that starts
+number_value                   in      [15:0]       processing      frame number of the frame that starts
 clk_sdram, rst_sdram           in      1            SDRAM
 clk_sdram_forward              in      1            SDRAM forward   source of the forwarded SDRAM clock, drives only the sdram_clk ODDRX1F
 sdram pins                     out     as the pins  SDRAM           through the SDRAM I/O cells

@@ -334,7 +334,7 @@ Readout datagram
 ================
 
 A readout sends one UDP datagram per line of the stored frame, lines 0 to 239
-in order. Its payload is 488 bytes, in 16-bit fields sent most significant
+in order. Its payload is 492 bytes, in 16-bit fields sent most significant
 byte first.
 
 ======  ======  ====================================================
@@ -344,8 +344,19 @@ Bytes   Field   Contents
 2-3     frame   stored frame index, 0 to 581
 4-5     line    line 0 to 239
 6-7     count   complete frames stored
-8-487   pixels  240 raw 12-bit pixels of the line, ``x`` from 0 to 239
+8-9     number  frame number of the stored frame, as ``p[0]`` of its
+                command packet and its telemetry datagram; 0 when
+                bit 0 of ``flags`` is clear
+10-11   flags   bit 0: the number is known; bits 15:1 are 0
+12-491  pixels  240 raw 12-bit pixels of the line, ``x`` from 0 to 239
 ======  ======  ====================================================
+
+The number is the one that the processing domain gave the frame when it
+started it, so a read-back frame matches its telemetry datagram and its
+command packet. It is unknown when the processing domain never started that
+frame: the pixel FIFO dropped its start, or the frame arrived during a
+processing reset. The capture path, "Frame numbers", describes how the number
+reaches the store.
 
 The pixels are the raw camera values, before dark and flat correction, as the
 receiver decoded them from the two taps.

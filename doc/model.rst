@@ -361,9 +361,10 @@ Function                                                          Returns
 ``frame_telemetry(result)``                                       the same from a ``FrameResult``
 ``parse_telemetry(data)``                                         ``Telemetry`` with frame, flags, count, edge and flat bitmaps,
                                                                   slopes and commands
-``readout_payload(frame_index, line, count, pixels)``             488-byte readout payload of one line
-``readout_datagrams(raw, frame_index, count)``                    the 240 payloads of a stored frame
-``readout_record(raw, frame_index, line, count)``                 the 122 words of a line record on ``readout_data``
+``readout_payload(frame_index, line, count, number, pixels)``     492-byte readout payload of one line, ``number`` None when it
+                                                                  is unknown
+``readout_datagrams(raw, frame_index, count, number)``            the 240 payloads of a stored frame
+``readout_record(raw, frame_index, line, count, number)``         the 123 words of a line record on ``readout_data``
 ``sdram_words(raw)``, ``sdram_pixels(words)``                     the 28,800 words of a frame, and the frame back
 ``sdram_address(frame_index, line=0, word=0)``                    SDRAM word address
 ================================================================  ================================================================
@@ -371,7 +372,7 @@ Function                                                          Returns
 ``Capture`` holds the capture and readout state, CAP_FRAMES, CAP_READ_FRAME,
 the status bits and the stored frames, and is reached through the register
 calls of ``Sensor``. Its events are ``sdram_initialized()``,
-``sdram_reset()``, ``frame_start()``, ``frame_end(raw)``, ``frame_abort()``,
+``sdram_reset()``, ``frame_start()``, ``frame_end(raw, number)``, ``frame_abort()``,
 ``fifo_overflow()``, ``readout_progress(lines)`` and ``readout_done()``, and
 ``readout()`` returns the payloads of the running readout. The frame, loss and
 reset calls of ``Sensor`` drive the frame events, ``camera_lost()`` and
@@ -381,6 +382,10 @@ index and the complete count at the request, and every payload of that
 readout carries them in its frame and count fields, whatever CAP_READ_FRAME
 holds later. The pixels are those that the model stored, also after an SDRAM
 reset, when ``contents_valid`` is False until the next accepted arm.
+``frame_end`` takes the number that the processing domain gave the frame at
+its frame start, which ``Sensor`` passes for every frame that it processes. A
+testbench passes None for a frame that the processing domain never started,
+and its payloads then carry number 0 with bit 0 of the flags clear.
 
 The outcomes of "Capture" in the interface document hold as written. The
 model settles these cases, where the capture path chapter differs from the

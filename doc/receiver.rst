@@ -298,11 +298,12 @@ outside a reset must come exactly 10 pixel clocks after a last word on
 ``lane_word``, and every word read with ``last`` must have had its change.
 
 The run is started with ``make -C tb/unit/receiver`` (``SEED=n`` picks the
-random seed) and takes about 20 s with the build. It sends 73 frames, of which
-41 are passed, and compares about 850,000 FIFO words and as many capture words.
-Seeds 1 to 30 pass (2026-12-21). ``make -C tb/unit/receiver plant`` builds a
+random seed) and takes about 20 s with the build. It sends 331 frames, of
+which 298 are passed, and compares 938,388 FIFO words and 960,777 capture
+words (seed 1, 2026-12-23). Seeds 1 to 30 passed before the frame tags were
+added (2026-12-21), and seeds 1 to 12 with them (2026-12-23). ``make -C tb/unit/receiver plant`` builds a
 copy of the RTL for each planted error below and requires the named check to
-fail. All 25 plants are caught (2026-12-21).
+fail. All 26 plants are caught (2026-12-23).
 
 ================================================  ======================================  ====================================
 Case                                              Check                                   Planted error caught
@@ -340,6 +341,12 @@ Capture port                                      raw data and ``capture_sof``  
 Capture port markers                              ``capture_last`` on pair 28,800,        last on the first pair, abort
                                                   ``capture_abort`` where the abort word  removed
                                                   is due
+Frame tags, 256 one-line frames and a good one    ``capture_tag`` at every                capture tag counted at the last
+                                                  ``capture_sof`` counts the frame        pair
+                                                  starts since the pixel reset modulo
+                                                  256, ``pix_tag`` at every ``pix_sof``
+                                                  equals the capture port's tag of the
+                                                  same frame
 ================================================  ======================================  ====================================
 
 A single plant of the writer's drop after a processing reset is masked, because

@@ -567,6 +567,7 @@ cal_data              in      [17:0]      processing  table word
 pix_valid, pix_ready  out/in  1           processing  pixel FIFO read side
 pix_data              out     [23:0]      processing  ``{tap 2 pixel, tap 1 pixel}`` corrected
 pix_sof               out     1           processing  first word of a frame
+pix_tag               out     [7:0]       processing  frame tag of the sof word, the frame starts counted since the pixel reset
 pix_last              out     1           processing  word 28,800 of a frame
 pix_abort             out     1           processing  abort marker, no pixel data
 pixel_toggle          out     1           pixel       toggles every pixel clock, for the activity monitor
@@ -577,6 +578,7 @@ fifo_overflow         out     1           processing  sticky, pixel FIFO overflo
 capture_valid         out     1           pixel       corrected pixel pair for the capture path
 capture_data          out     [23:0]      pixel       as pix_data
 capture_sof           out     1           pixel       first pair of a frame
+capture_tag           out     [7:0]       pixel       frame tag, valid with capture_sof, as pix_tag
 ====================  ======  ==========  ==========  ====================================================
 
 Correlator (``correlator``), twelve lanes, the lane sequencer and the shared

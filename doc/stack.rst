@@ -253,17 +253,23 @@ Word     Contents                          From the record
 =======  ================================  ====================================
 0        ``{16'h0002, frame}``             type, bits 31:16 of word 0
 1        ``{line, count}``                 bits 15:0 of word 0, 31:16 of word 1
-2..121   ``{4'd0, x even, 4'd0, x odd}``   words 2 to 121, masked
+2        ``{number, flags}``               bits 15:0 of word 1, 31:16 of word 2
+3..122   ``{4'd0, x even, 4'd0, x odd}``   words 3 to 122, masked
 =======  ================================  ====================================
 
-A record that ends early is completed with zeros, and the words of a record
-longer than 122 words are taken and discarded. The capture path must keep
-``readout_record`` high from the first word of a record until its last word is
-taken. If it falls before that, the record was cut by a reset of the capture
-path, and the copy is abandoned and its slot stays free. The two slots are
-filled and sent in turn, so one line is copied while the other is sent. A
-readout frame is 530 bytes, 4.4 us on the link, so a whole stored frame of 240
-lines takes at least 1.06 ms.
+A record that ends early is completed with zero words, so the halves that it
+did bring keep their places (the line in word 1, the number in word 2), and
+the words of a record longer than 123 words are taken and discarded. A record
+cut after its second word thus has a number with a clear flag, against the
+rule of the readout datagram. The capture path never sends one, because its
+FIFO commits only whole records. The
+capture path must keep ``readout_record`` high from the first word of a record
+until its last word is taken. If it falls before that, the record was cut by a
+reset of the capture path, and the copy is abandoned and its slot stays free.
+The two slots are filled and sent in turn, so one line is copied while the
+other is sent. A readout frame is 534 bytes, 4.46 us on the link with
+preamble, FCS and gap, so a whole stored frame of 240 lines takes at least
+1.07 ms.
 
 Network registers
 -----------------
@@ -395,8 +401,8 @@ and set aside in the others. The bench itself fails the run when a port takes
 a transfer in reset, ``tx_valid`` falls inside a frame, ``readout_ready``
 changes when ``tx_ready`` alone is inverted in the same cycle, or a register
 access is not answered in 64 cycles. ``make -C tb/unit/net_stack plant`` plants
-one fault per test in a copy of the RTL and passes only when every test fails
-on its fault.
+each fault of the table below in its own copy of the RTL and passes only when
+the test of that row fails on it.
 
 =====================  ===================================================================  =============================================
 Test                   Checks                                                               Planted fault
@@ -421,6 +427,9 @@ telemetry_reset        Ethernet reset with the FIFO full, processing reset with 
 priority               order of five sources after a held frame, readout interleaved        telemetry and ICMP priorities swapped
                        with telemetry and responses under transmit stalls
 readout_records        a record of 100 words, one of 130 words, then a whole one            short record not completed
+readout_numbers        header fields at full width, number 0, unknown number, pixel         halves of word 2 swapped, and apart from it a
+                       nibbles masked, records of 1, 2, 3 and 64 words, whole and cut       stale number in a record cut after word 0
+                       records in turn
 reset                  Ethernet reset inside a received and inside a sent frame, echo       receive byte position not reset
                        request right after, access in the first cycle after, address
                        kept, counters cleared

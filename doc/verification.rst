@@ -335,8 +335,11 @@ A packet belongs to the camera frame whose last pixel ended within the 40 us
 before it. Its slope records are found by the frame number in the context of
 ``slope_fit``. After alignment, loss or a reset, the frame numbers of the
 design and the model are compared by their difference, which is taken again at
-the first packet that follows, and the CRC is then recomputed. While telemetry
-is on, every packet of a frame has one telemetry datagram, found by its frame
+the first packet that follows, and the CRC is then recomputed. The readout
+lines of a stored frame whose number is known carry the model's number moved
+by the difference that held at that frame's packet, so they must equal that
+packet's number. A line whose frame had no packet compared fails its check.
+While telemetry is on, every packet of a frame has one telemetry datagram, found by its frame
 number and compared whole, headers and FCS included, with the model's. This
 holds for held, loop-open and not-good frames as well. The only exception is
 a frame whose calibration word was written under it (kind ``bad``): its slopes

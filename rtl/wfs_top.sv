@@ -348,6 +348,7 @@ module wfs_top #(
     // receiver and processing core
     logic            pix_valid, pix_ready, pix_sof, pix_last, pix_abort;
     logic [23:0]     pix_data;
+    logic [7:0]      pix_tag;
     logic            pixel_toggle, last_toggle, cam_aligned, cam_fifo_overflow;
     logic [15:0]     cam_frame_errors;
     logic [3:0][6:0] cam_trim;
@@ -358,6 +359,10 @@ module wfs_top #(
 
     logic            capture_valid, capture_sof, capture_last, capture_abort;
     logic [23:0]     capture_data;
+    logic [7:0]      capture_tag;
+    logic            number_write;
+    logic [7:0]      number_tag;
+    logic [15:0]     number_value;
 
     logic            reg_valid, reg_ready, reg_write, reg_error;
     logic [15:0]     reg_addr;
@@ -412,6 +417,7 @@ module wfs_top #(
         .pix_sof         (pix_sof),
         .pix_last        (pix_last),
         .pix_abort       (pix_abort),
+        .pix_tag         (pix_tag),
         .pixel_toggle    (pixel_toggle),
         .last_toggle     (last_toggle),
         .aligned         (cam_aligned),
@@ -421,7 +427,8 @@ module wfs_top #(
         .capture_data    (capture_data),
         .capture_sof     (capture_sof),
         .capture_last    (capture_last),
-        .capture_abort   (capture_abort)
+        .capture_abort   (capture_abort),
+        .capture_tag     (capture_tag)
     );
 
     wfs_core #(
@@ -435,6 +442,10 @@ module wfs_top #(
         .pix_sof           (pix_sof),
         .pix_last          (pix_last),
         .pix_abort         (pix_abort),
+        .pix_tag           (pix_tag),
+        .number_write      (number_write),
+        .number_tag        (number_tag),
+        .number_value      (number_value),
         .cam_aligned       (cam_aligned),
         .cam_frame_errors  (cam_frame_errors),
         .cam_fifo_overflow (cam_fifo_overflow),
@@ -553,6 +564,7 @@ module wfs_top #(
         .capture_sof    (capture_sof),
         .capture_last   (capture_last),
         .capture_abort  (capture_abort),
+        .capture_tag    (capture_tag),
         .clk_proc       (clk_proc),
         .rst_proc       (rst_capture),
         .cap_valid      (cap_valid),
@@ -564,6 +576,9 @@ module wfs_top #(
         .cap_error      (cap_error),
         .refused        (cap_refused),
         .camera_lost    (camera_lost),
+        .number_write   (number_write),
+        .number_tag     (number_tag),
+        .number_value   (number_value),
         .clk_sdram      (clk_sdram),
         .clk_sdram_forward (clk_sdram_forward),
         .rst_sdram      (rst_sdram),

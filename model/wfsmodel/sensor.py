@@ -468,7 +468,7 @@ class Sensor:
         corrected = pipeline.correct(raw, self.calibration.reshape(FRAME, FRAME))
         pairs = pipeline.slopes(corrected, self.references[self.ref_active], self.masks[active_set], scale)
         outputs = pipeline.reconstruct(pairs, self.matrices[active_set])
-        self.capture.frame_end(raw)
+        self.capture.frame_end(raw, number)
         return number, active_set, corrected, pairs, outputs
 
     def _launch(self, number, active_set, pairs, outputs, updated, flags, overrun=False):

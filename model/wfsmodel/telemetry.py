@@ -7,7 +7,8 @@ from .pipeline import FRAME, SLOPE_COLUMNS
 TELEMETRY_TYPE = 0x0001
 READOUT_TYPE = 0x0002
 TELEMETRY_BYTES = 684
-READOUT_BYTES = 488
+READOUT_BYTES = 492
+NUMBER_KNOWN = 1 << 0
 FLAG_WORDS = 9
 FLAG_OVERRUN = 1 << 5
 FLAG_SET = 1 << 6
@@ -127,22 +128,29 @@ def sdram_address(frame_index, line=0, word=0):
     return FRAME_WORDS * frame_index + LINE_WORDS * line + word
 
 
-def readout_payload(frame_index, line, count, pixels):
+def readout_payload(frame_index, line, count, number, pixels):
+    """Payload of one readout line, number None for a frame whose number is unknown."""
     pixels = [int(value) for value in pixels]
     if len(pixels) != FRAME or min(pixels) < 0 or max(pixels) > 4095:
         raise ValueError("a line is 240 raw 12-bit pixels")
-    return _words([READOUT_TYPE, frame_index, line, count] + pixels)
+    known = number is not None
+    fields = [READOUT_TYPE, frame_index, line, count, number if known else 0, known * NUMBER_KNOWN]
+    return _words(fields + pixels)
 
 
-def readout_datagrams(raw, frame_index, count):
+def readout_datagrams(raw, frame_index, count, number):
     raw = np.asarray(raw, dtype=np.int64)
-    return [readout_payload(frame_index, line, count, raw[line]) for line in range(FRAME)]
+    return [readout_payload(frame_index, line, count, number, raw[line]) for line in range(FRAME)]
 
 
-def readout_record(raw, frame_index, line, count):
+def readout_record(raw, frame_index, line, count, number):
     """Words of one line record on the readout stream from the capture path."""
     words = sdram_words(raw)[LINE_WORDS * line:LINE_WORDS * (line + 1)]
-    return [(frame_index & 0xFFFF) << 16 | line, (count & 0xFFFF) << 16] + [int(word) for word in words]
+    known = number is not None
+    header = [(frame_index & 0x3FF) << 16 | line & 0xFF,
+              (count & 0x3FF) << 16 | (number if known else 0) & 0xFFFF,
+              int(known) << 16]
+    return header + [int(word) for word in words]
 
 
 class Capture:
@@ -150,6 +158,8 @@ class Capture:
 
     Frame events come from the pixel domain in order: ``frame_start``, then
     ``frame_end`` for a frame that the receiver completed or ``frame_abort``.
+    ``frame_end`` takes the number that the processing domain gave the frame
+    at its frame start, or None when the processing domain never started it.
     The capture and readout state, the count and bits 0, 1 and 3 to 6 of
     CAP_STATUS belong to the SDRAM domain. CAP_FRAMES, CAP_READ_FRAME, bit 2
     and the view of the camera loss belong to the processing domain.
@@ -168,6 +178,7 @@ class Capture:
         self.sdram_ready = False
         self.contents_valid = True
         self.stored = []
+        self.numbers = []
         self.processing_reset()
 
     def processing_reset(self):
@@ -238,6 +249,7 @@ class Capture:
         self.refused = False
         self.ended = 0
         self.stored = []
+        self.numbers = []
         self.target = self.frames
         self.armed = True
         self.storing = False
@@ -270,10 +282,11 @@ class Capture:
             self.storing = True
         self.partial = self.storing
 
-    def frame_end(self, raw):
+    def frame_end(self, raw, number):
         if not self.partial:
             return
         self.stored.append(np.asarray(raw, dtype=np.uint16).copy())
+        self.numbers.append(None if number is None else number & 0xFFFF)
         self.partial = False
         if self.complete == self.target:
             self.storing = False
@@ -283,10 +296,10 @@ class Capture:
 
     fifo_overflow = frame_abort
 
-    def frame(self, raw, complete=True):
+    def frame(self, raw, number, complete=True):
         self.frame_start()
         if complete:
-            self.frame_end(raw)
+            self.frame_end(raw, number)
         else:
             self.frame_abort()
 
@@ -313,7 +326,8 @@ class Capture:
         """Datagram payloads of the accepted readout request, lines 0 to 239."""
         if not self.reading:
             raise RuntimeError("no readout runs")
-        return readout_datagrams(self.stored[self.reading_frame], self.reading_frame, self.reading_count)
+        index = self.reading_frame
+        return readout_datagrams(self.stored[index], index, self.reading_count, self.numbers[index])
 
     def readout_progress(self, lines):
         self.read_lines = lines

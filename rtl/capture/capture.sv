@@ -11,6 +11,7 @@ module capture #(
     input  logic        capture_sof,
     input  logic        capture_last,
     input  logic        capture_abort,
+    input  logic [7:0]  capture_tag,
 
     input  logic        clk_proc,
     input  logic        rst_proc,
@@ -23,6 +24,9 @@ module capture #(
     output logic        cap_error,
     output logic        refused,
     input  logic        camera_lost,
+    input  logic        number_write,
+    input  logic [7:0]  number_tag,
+    input  logic [15:0] number_value,
 
     input  logic        clk_sdram,
     input  logic        clk_sdram_forward,
@@ -75,6 +79,7 @@ module capture #(
         .capture_sof      (capture_sof),
         .capture_last     (capture_last),
         .capture_abort    (capture_abort),
+        .capture_tag      (capture_tag),
         .enable_sdram     (enable),
         .generation_sdram (generation),
         .write_open       (fifo_write_open),
@@ -150,6 +155,20 @@ module capture #(
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
+    // frame numbers by tag
+    // Written at the processing domain's frame start and read without a clock
+    // by the store at the frame's end, 360 us later at the least, so the entry
+    // is still.
+    logic [20:0] number_table [8];
+    logic [2:0]  number_index;
+    logic [20:0] number_entry;
+
+    always_ff @(posedge clk_proc)
+        if (number_write)
+            number_table[number_tag[2:0]] <= {number_tag[7:3], number_value};
+
+    assign number_entry = number_table[number_index];
+
     // sdram side
     logic             sdram_ready, burst_valid, burst_write, burst_taken, read_valid;
     logic [20:0]      burst_address;
@@ -185,7 +204,9 @@ module capture #(
         .out_last      (out_last),
         .out_open      (out_open),
         .out_room      (out_room),
-        .records_taken (records_taken)
+        .records_taken (records_taken),
+        .number_index  (number_index),
+        .number_entry  (number_entry)
     );
 
     logic        cke, cs_n, ras_n, cas_n, we_n, dq_oe;

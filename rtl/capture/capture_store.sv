@@ -28,7 +28,10 @@ module capture_store (
     output logic             out_last,
     input  logic             out_open,
     input  logic             out_room,
-    input  logic [9:0]       records_taken
+    input  logic [9:0]       records_taken,
+
+    output logic [2:0]       number_index,
+    input  logic [20:0]      number_entry
 );
     localparam int FRAME_WORDS = 28800;
     localparam int LINE_WORDS  = 120;
@@ -73,7 +76,7 @@ module capture_store (
     /* verilator lint_on PROCASSINIT */
 
     // readout state
-    typedef enum logic [2:0] {RD_IDLE, RD_DRAIN, RD_ROOM, RD_HEAD, RD_BURSTS, RD_FLUSH} read_state_t;
+    typedef enum logic [2:0] {RD_IDLE, RD_DRAIN, RD_ROOM, RD_HEAD, RD_FLAGS, RD_BURSTS, RD_FLUSH} read_state_t;
     read_state_t read_state;
 
     logic        read_issue, issue_ready, drained, final_word, final_line, closed_before, all_taken;
@@ -113,6 +116,7 @@ module capture_store (
     // entry sorted on its way in: sof, word or abort of the current generation
     logic        entry_sof, entry_word, entry_abort, entry_last, matched;
     logic [31:0] entry_data;
+    logic [7:0]  entry_tag;
 
     assign matched = held_entry[35] == generation && !act_arm;
 
@@ -189,6 +193,52 @@ module capture_store (
             count <= count + 10'd1;
         else if (act_arm)
             count <= '0;
+
+    // frame numbers
+    // The tag of the frame being stored is held from its last word until it
+    // counts. The entry that it indexes, its compare and the number pass a
+    // register each, and so does the block RAM's read, because the number
+    // table may sit far off. A frame counts at least 14 cycles after its last
+    // word, and a header is written at least 6 cycles after a readout's
+    // request.
+    (* no_rw_check *) logic [16:0] numbers [1024];
+    logic [7:0]  frame_tag, done_tag;
+    logic [20:0] number_held;
+    logic        number_match;
+    logic [15:0] number_kept;
+    logic [16:0] number_found, read_number, header_number;
+
+    assign number_index = done_tag[2:0];
+
+    always_ff @(posedge clk) begin
+        if (store_word && entry_sof)
+            frame_tag <= entry_tag;
+        if (frame_end)
+            done_tag <= frame_tag;
+        number_held  <= number_entry;
+        number_match <= number_held[20:16] == done_tag[7:3];
+        number_kept  <= number_held[15:0];
+        number_found <= number_match ? {1'b1, number_kept} : '0;
+        if (final_age[WRITE_DONE-1])
+            numbers[count] <= number_found;
+        read_number   <= numbers[read_frame];
+        header_number <= read_number;
+    end
+
+`ifndef SYNTHESIS
+    // the entry must have been still for eight cycles when it is used
+    logic [3:0] number_still;
+
+    always @(posedge clk) begin
+        if (number_held != number_entry)
+            number_still <= '0;
+        else if (number_still != 4'd15)
+            number_still <= number_still + 4'd1;
+        if (final_age[WRITE_DONE-1])
+            assert (number_still >= 4'd8)
+                else $error("the frame number entry changed within eight cycles of its use");
+    end
+`endif
 
     always_ff @(posedge clk)
         if (act_arm) begin
@@ -344,7 +394,8 @@ module capture_store (
             entry_word  <= matched && !held_entry[32] && !held_entry[34];
             entry_abort <= matched && held_entry[34];
             entry_last  <= held_entry[33];
-            entry_data  <= held_entry[31:0];
+            entry_data  <= held_entry[31:0] & 32'h0FFF_0FFF;
+            entry_tag   <= {held_entry[31:28], held_entry[15:12]};
         end else if (act_arm) begin
             entry_sof   <= 1'b0;
             entry_word  <= 1'b0;
@@ -522,7 +573,12 @@ module capture_store (
                     end
                 RD_HEAD: begin
                     out_write   <= 1'b1;
-                    out_data    <= {6'd0, count, 16'd0};
+                    out_data    <= {6'd0, count, header_number[15:0]};
+                    read_state  <= RD_FLAGS;
+                end
+                RD_FLAGS: begin
+                    out_write   <= 1'b1;
+                    out_data    <= {15'd0, header_number[16], 16'd0};
                     bursts_left <= 4'(LINE_BURSTS);
                     words_left  <= 7'(LINE_WORDS);
                     final_word  <= 1'b0;

@@ -6,6 +6,7 @@ module capture_writer (
     input  logic        capture_sof,
     input  logic        capture_last,
     input  logic        capture_abort,
+    input  logic [7:0]  capture_tag,
     input  logic        enable_sdram,
     input  logic        generation_sdram,
 
@@ -21,6 +22,7 @@ module capture_writer (
         .d({enable_sdram, generation_sdram}), .q({enable, generation}));
 
     // entry: generation, abort, last, sof, {4'b0, x even, 4'b0, x odd}
+    // A sof entry carries the frame tag in the word's zero bits.
     logic        frame_open, abort_owed, room;
     logic        take_sof, take_word, take_abort, write_abort;
     logic [31:0] word;
@@ -30,7 +32,8 @@ module capture_writer (
     assign take_word   = capture_valid && !capture_sof && enable && frame_open;
     assign take_abort  = capture_abort && enable && frame_open;
     assign write_abort = enable && (abort_owed || take_abort) && room;
-    assign word        = {4'b0, capture_data[11:0], 4'b0, capture_data[23:12]};
+    assign word        = capture_sof ? {capture_tag[7:4], capture_data[11:0], capture_tag[3:0], capture_data[23:12]}
+                                     : {4'b0, capture_data[11:0], 4'b0, capture_data[23:12]};
 
     always_comb begin
         write_enable = room && (write_abort || take_sof || take_word);

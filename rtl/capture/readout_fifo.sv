@@ -1,6 +1,6 @@
 module readout_fifo #(
     parameter int SLOT_BITS = 2,
-    parameter int RECORD_WORDS = 122
+    parameter int RECORD_WORDS = 123
 ) (
     input  logic        clk_sdram,
     input  logic        write_reset,

@@ -11,6 +11,10 @@ module wfs_core #(
   input  logic              pix_sof,
   input  logic              pix_last,
   input  logic              pix_abort,
+  input  logic [7:0]        pix_tag,
+  output logic              number_write,
+  output logic [7:0]        number_tag,
+  output logic [15:0]       number_value,
 
   input  logic              cam_aligned,
   input  logic [15:0]       cam_frame_errors,
@@ -135,17 +139,38 @@ module wfs_core #(
   logic        lane_pix_valid, lane_pix_ready;
   logic [23:0] lane_pix_data;
   logic        lane_pix_sof, lane_pix_last, lane_pix_abort;
+  logic [7:0]  lane_pix_tag, start_tag;
 
-  stream_slice #(.WIDTH(27)) u_pixel_slice (
+  stream_slice #(.WIDTH(35)) u_pixel_slice (
     .clk       (clk_proc),
     .rst       (rst_pixel_slice),
     .in_valid  (pix_valid),
     .in_ready  (pix_ready),
-    .in_data   ({pix_abort, pix_last, pix_sof, pix_data}),
+    .in_data   ({pix_tag, pix_abort, pix_last, pix_sof, pix_data}),
     .out_valid (lane_pix_valid),
     .out_ready (lane_pix_ready),
-    .out_data  ({lane_pix_abort, lane_pix_last, lane_pix_sof, lane_pix_data})
+    .out_data  ({lane_pix_tag, lane_pix_abort, lane_pix_last, lane_pix_sof, lane_pix_data})
   );
+
+  // frame number by tag, for the capture path
+  // The correlator starts a frame a cycle after it takes the sof word, and
+  // the frame number that it gets is the context's until then.
+  always_ff @(posedge clk_proc)
+    if (lane_pix_valid && lane_pix_ready && lane_pix_sof && !lane_pix_abort)
+      start_tag <= lane_pix_tag;
+
+  always_ff @(posedge clk_proc or posedge rst_glue)
+    if (rst_glue) begin
+      number_write <= 1'b0;
+      number_tag   <= '0;
+      number_value <= '0;
+    end else begin
+      number_write <= frame_start;
+      if (frame_start) begin
+        number_tag   <= start_tag;
+        number_value <= context_in[15:0];
+      end
+    end
 
   correlator u_correlator (
     .clk_proc       (clk_proc),

@@ -198,11 +198,14 @@ module slope_fit #(
     end
   end
 
-  // The slot takes the offered record whenever it is free or being freed, not
-  // only on accept, so its wide enable does not wait for the handshake. A
-  // record taken without accept is never used, because slot_full stays low.
+  // The slot takes the offered record in every cycle in which it is empty,
+  // not only on accept, so its wide enable is the inverse of one flip-flop.
+  // A record is accepted only while the slot is empty (ready follows a cycle
+  // with the slot open) and stays on the port until then, so the last load
+  // before a record is used is its own. A record taken without accept is
+  // never used, because slot_full stays low.
   always_ff @(posedge clk_proc) begin
-    if (slot_open) begin
+    if (!slot_full) begin
       slot_kind       <= result_kind;
       slot_subap_kind <= result_kind == KIND_SUBAP;
       slot_closing    <= result_kind == KIND_END || result_kind == KIND_ABORT;

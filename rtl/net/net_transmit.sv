@@ -67,8 +67,8 @@ module net_transmit (
     localparam int MAX_RESPONSE_WORDS = 368;
     localparam int TELEMETRY_BYTES    = 684;
     localparam int TELEMETRY_WORDS    = 171;
-    localparam int READOUT_BYTES      = 488;
-    localparam int READOUT_WORDS      = 122;
+    localparam int READOUT_BYTES      = 492;
+    localparam int READOUT_WORDS      = 123;
     localparam int BUILD_CYCLES       = 6;
 
     // An announcement that the MAC discarded for a missing link is sent again
@@ -204,7 +204,7 @@ module net_transmit (
     logic [1:0]  readout_full, readout_first_line;
     logic        send_slot, line_zero, record_ended;
     logic [6:0]  copy_words;
-    logic [15:0] line_low;
+    logic [15:0] line_low, number_low;
     logic [31:0] readout_word;
     logic        readout_take, telemetry_start;
 
@@ -219,11 +219,12 @@ module net_transmit (
     assign record_ended        = readout_take && readout_last;
     assign telemetry_start     = telemetry_present && telemetry_on && !telemetry_full;
 
-    // the first two words are repacked so that the type leads the payload
+    // the three header words are repacked so that the type leads the payload
     always_comb
         case (copy_words)
             7'd0:    readout_word = {16'h0002, readout_data[31:16]};
             7'd1:    readout_word = {line_low, readout_data[31:16]};
+            7'd2:    readout_word = {number_low, readout_data[31:16]};
             default: readout_word = readout_data & 32'h0FFF_0FFF;
         endcase
 
@@ -255,6 +256,7 @@ module net_transmit (
             copy_slot           <= 1'b0;
             copy_words          <= '0;
             line_low            <= '0;
+            number_low          <= '0;
             line_zero           <= 1'b0;
             telemetry_full      <= 1'b0;
             readout_full        <= '0;
@@ -306,9 +308,12 @@ module net_transmit (
                         copy_addr  <= {1'b1, copy_slot, copy_words};
                         copy_data  <= readout_word;
                         if (copy_words == '0) begin
-                            line_low  <= readout_data[15:0];
-                            line_zero <= readout_data[15:0] == '0;
+                            line_low   <= readout_data[15:0];
+                            line_zero  <= readout_data[15:0] == '0;
+                            number_low <= '0;
                         end
+                        if (copy_words == 7'd1)
+                            number_low <= readout_data[15:0];
                         if (copy_words != '1)
                             copy_words <= copy_words + 1'b1;
                     end
@@ -327,7 +332,11 @@ module net_transmit (
                 COPY_FILL: begin
                     copy_write <= 1'b1;
                     copy_addr  <= {1'b1, copy_slot, copy_words};
-                    copy_data  <= copy_words == 7'd1 ? {line_low, 16'h0000} : 32'd0;
+                    case (copy_words)
+                        7'd1:    copy_data <= {line_low, 16'h0000};
+                        7'd2:    copy_data <= {number_low, 16'h0000};
+                        default: copy_data <= 32'd0;
+                    endcase
                     copy_words <= copy_words + 1'b1;
                     if (copy_words == 7'(READOUT_WORDS - 1)) begin
                         copy_state                    <= COPY_IDLE;

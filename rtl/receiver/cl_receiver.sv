@@ -21,6 +21,7 @@ module cl_receiver (
     output logic            pix_sof,
     output logic            pix_last,
     output logic            pix_abort,
+    output logic [7:0]      pix_tag,
 
     output logic            pixel_toggle,
     output logic            last_toggle,
@@ -32,7 +33,8 @@ module cl_receiver (
     output logic [23:0]     capture_data,
     output logic            capture_sof,
     output logic            capture_last,
-    output logic            capture_abort
+    output logic            capture_abort,
+    output logic [7:0]      capture_tag
 );
     // Each side of a crossing is held in reset while either domain is.
     logic write_reset;
@@ -98,6 +100,24 @@ module cl_receiver (
         .frame_error (frame_error)
     );
 
+    // frame tags
+    // Both ports count the same frame starts, the capture port's at the
+    // framer and the pixel FIFO's after the correction's fixed pipeline, so a
+    // frame carries the same tag on both.
+    logic [7:0] capture_count, corrected_count;
+    logic       corrected_valid, corrected_abort, corrected_sof, corrected_last;
+
+    always_ff @(posedge clk_pixel or posedge rst_pixel)
+        if (rst_pixel) begin
+            capture_count   <= '0;
+            corrected_count <= '0;
+        end else begin
+            if (item_valid && item_sof && !item_abort)
+                capture_count <= capture_count + 8'd1;
+            if (corrected_valid && corrected_sof && !corrected_abort)
+                corrected_count <= corrected_count + 8'd1;
+        end
+
     // raw pairs for the capture path
     always_ff @(posedge clk_pixel or posedge rst_pixel)
         if (rst_pixel) begin
@@ -112,12 +132,13 @@ module cl_receiver (
             capture_abort <= item_valid && item_abort;
         end
 
-    always_ff @(posedge clk_pixel)
+    always_ff @(posedge clk_pixel) begin
         capture_data <= {item_tap2, item_tap1};
+        capture_tag  <= capture_count;
+    end
 
     // dark and flat correction
     logic [17:0] word_even, word_odd;
-    logic        corrected_valid, corrected_abort, corrected_sof, corrected_last;
     logic [23:0] corrected_data;
 
     rx_cal_table u_table (
@@ -161,6 +182,7 @@ module cl_receiver (
         .item_sof    (corrected_sof),
         .item_last   (corrected_last),
         .item_data   (corrected_data),
+        .item_tag    (corrected_count),
         .accept      (accept),
         .overflow    (overflow_pixel),
         .last_toggle (last_toggle),
@@ -172,7 +194,8 @@ module cl_receiver (
         .pix_data    (pix_data),
         .pix_sof     (pix_sof),
         .pix_last    (pix_last),
-        .pix_abort   (pix_abort)
+        .pix_abort   (pix_abort),
+        .pix_tag     (pix_tag)
     );
 
     // status to the processing domain

@@ -6,6 +6,7 @@ module rx_pixel_fifo (
     input  logic        item_sof,
     input  logic        item_last,
     input  logic [23:0] item_data,
+    input  logic [7:0]  item_tag,
     output logic        accept,
     output logic        overflow,
     output logic        last_toggle,
@@ -18,10 +19,11 @@ module rx_pixel_fifo (
     output logic [23:0] pix_data,
     output logic        pix_sof,
     output logic        pix_last,
-    output logic        pix_abort
+    output logic        pix_abort,
+    output logic [7:0]  pix_tag
 );
     localparam int ADDR = 9;
-    localparam int WORD = 27;
+    localparam int WORD = 35;
 
     function automatic logic [ADDR:0] to_gray(input logic [ADDR:0] value);
         return value ^ (value >> 1);
@@ -67,7 +69,7 @@ module rx_pixel_fifo (
         abort_now   = item_valid && item_abort && !dropping;
         abort_write = (abort_pending || abort_now) && accept && !full;
         data_write  = item_valid && !item_abort && accept && !full && !abort_pending && (!dropping || item_sof);
-        write_word  = abort_write ? {1'b1, 26'd0} : {1'b0, item_last, item_sof, item_data};
+        write_word  = abort_write ? {8'd0, 1'b1, 26'd0} : {item_tag, 1'b0, item_last, item_sof, item_data};
     end
 
     rx_bit_sync #(.WIDTH(ADDR + 1)) u_read_pointer (
@@ -160,10 +162,13 @@ module rx_pixel_fifo (
     always_ff @(posedge clk_proc) begin
         if (stage_take)
             stage_q <= ram_q;
-        if (inject)
+        if (inject) begin
             pix_data <= '0;
-        else if (port_take)
+            pix_tag  <= '0;
+        end else if (port_take) begin
             pix_data <= stage_q[23:0];
+            pix_tag  <= stage_q[34:27];
+        end
     end
 
     always_ff @(posedge clk_proc or posedge read_reset)

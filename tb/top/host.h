@@ -58,6 +58,8 @@ struct NetStep {
   std::string check;
   bool after = false;
   int ports[3] = {0, 0, 0};
+  // camera frame whose packet gives the number of a readout line, -1 for an unknown number
+  int camera = -1;
 };
 
 struct NetAction {
@@ -104,6 +106,7 @@ class Host {
 
   std::function<void(const std::string& check, const std::string& text)> fail;
   std::function<void(const Received&)> on_telemetry;
+  std::function<bool(int camera, int& offset)> number_offset;
   std::function<void(const NetAction&)> on_done;
   std::function<void(const std::string&)> on_check;
   std::function<int()> cc_pins;
@@ -441,9 +444,25 @@ class Host {
     refresh_fcs(want);
   }
 
+  // a readout line holds the generator's number of its frame, which moves by
+  // the offset found at that frame's packet
+  void number_readout(const NetStep& s, std::vector<uint8_t>& want) {
+    constexpr size_t NUMBER = 42 + 8;
+    int offset = 0;
+    if (!number_offset || !number_offset(s.camera, offset)) {
+      fail(check_of(s), "no packet of camera frame " + std::to_string(s.camera) + " gives the number of " + s.label);
+      return;
+    }
+    const int number = (be16(want, NUMBER) + offset) & 0xFFFF;
+    want[NUMBER] = static_cast<uint8_t>(number >> 8);
+    want[NUMBER + 1] = static_cast<uint8_t>(number);
+    refresh_fcs(want);
+  }
+
   void compare(const NetStep& s, const Received& r) {
     std::vector<uint8_t> want = s.bytes;
     if (renumber && s.channel == Channel::Register) number_response(want);
+    if (s.channel == Channel::Readout && s.camera >= 0) number_readout(s, want);
     // the first frame of a channel other than the register responses
     if (plant == "network" && s.channel != Channel::Register && s.check.empty() && !planted_.count("network") &&
         want.size() > 20) {

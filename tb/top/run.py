@@ -166,7 +166,9 @@ def main():
         ok = result["code"] == 0 and result["closed"]
         known = name in args.known.split(",")
         state = "PASS" if ok else "KNOWN FAIL" if known else "FAIL"
-        print(f"{state} {name} ({result['wall']:.0f} s, log {result['log'].relative_to(ROOT)})")
+        log = result["log"]
+        shown = log.relative_to(ROOT) if log.is_relative_to(ROOT) else log
+        print(f"{state} {name} ({result['wall']:.0f} s, log {shown})")
         for line in summary_lines(result["text"]):
             print("    " + line)
         passed += ok

@@ -114,6 +114,7 @@ inline void load_scenario(const std::string& folder, Scenario& s) {
           } else if (word == "timeout_us") words >> step.us;
           else if (word == "check") words >> step.check;
           else if (word == "after") step.after = true;
+          else if (word == "camera") words >> step.camera;
           else if (word == "label") std::getline(words, step.label);
           else throw std::runtime_error("bad expect line: " + line);
         }

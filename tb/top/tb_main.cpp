@@ -121,6 +121,7 @@ struct Bench {
   size_t expected_pos = 0;
   bool have_offset = false;
   int number_offset = 0;
+  std::map<int, int> camera_offsets;
   uint64_t packets = 0, watchdog_packets = 0, compared_packets = 0, compared_slope_frames = 0;
   std::vector<std::pair<int, uint64_t>> latencies;
 
@@ -364,6 +365,7 @@ void compare_payload(const Expected& e, const Packet& p, const std::string& labe
   }
   want[0] = static_cast<uint16_t>(want[0] + b.number_offset);
   want[98] = crc16_ccitt(want.data(), 98);
+  if (e.camera >= 0) b.camera_offsets[e.camera] = b.number_offset;
   if (b.plant == "command" && b.compared_packets == 2) want[40] ^= 0x0001;
   if (b.plant == "flags" && b.compared_packets == 2) want[1] ^= 0x0008;
   if (b.plant == "number" && !e.renumber && !b.planted) {
@@ -802,6 +804,12 @@ int main(int argc, char** argv) {
   host.plant = b.plant;
   host.fail = [&b](const std::string& check, const std::string& text) { b.failures.add(check, text); };
   host.on_telemetry = on_telemetry;
+  host.number_offset = [&b](int camera, int& offset) {
+    auto it = b.camera_offsets.find(camera);
+    if (it == b.camera_offsets.end()) return false;
+    offset = it->second;
+    return true;
+  };
   host.on_check = [&b](const std::string& check) { b.used_checks.insert(check); };
   host.on_done = [&b](const NetAction& a) {
     static const char* names[] = {"processing", "pixel", "Ethernet", "SDRAM"};

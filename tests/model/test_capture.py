@@ -229,7 +229,7 @@ def test_abort_while_capturing_keeps_the_count(sensor, state):
     stored = count(sensor)
     sensor.capture.frame_start()
     assert sensor.write(CAP_CONTROL, ABORT)
-    sensor.capture.frame_end(raw_frame(30))
+    sensor.capture.frame_end(raw_frame(30), None)
     assert status(sensor) == ENDED_BY_ABORT | SDRAM_READY | stored << 16
 
 
@@ -249,7 +249,7 @@ def test_read_frame_written_during_a_readout_counts_from_the_next_request(sensor
     assert request_readout(sensor, 2)
     assert sensor.write(CAP_READ_FRAME, 0) and sensor.read(CAP_READ_FRAME) == 0
     payloads = sensor.capture.readout()
-    assert field(payloads[0], 2) == 2 and payloads[5][8:] == telemetry.readout_payload(2, 5, 3, raw_frame(2)[5])[8:]
+    assert field(payloads[0], 2) == 2 and payloads[5][8:] == telemetry.readout_payload(2, 5, 3, 2, raw_frame(2)[5])[8:]
     sensor.capture.readout_done()
     assert sensor.write(CAP_CONTROL, READOUT)
     assert field(sensor.capture.readout()[0], 2) == 0
@@ -259,7 +259,7 @@ def test_abort_in_the_last_line_counts_the_frame_only_after_its_last_word(sensor
     assert arm(sensor, 5)
     store(sensor, 1)
     sensor.capture.frame_start()
-    sensor.capture.frame_end(raw_frame(50))
+    sensor.capture.frame_end(raw_frame(50), 2)
     assert sensor.write(CAP_CONTROL, ABORT)
     assert status(sensor) == ENDED_BY_ABORT | SDRAM_READY | 2 << 16
 
@@ -267,7 +267,7 @@ def test_abort_in_the_last_line_counts_the_frame_only_after_its_last_word(sensor
     store(sensor, 1)
     sensor.capture.frame_start()
     assert sensor.write(CAP_CONTROL, ABORT)
-    sensor.capture.frame_end(raw_frame(51))
+    sensor.capture.frame_end(raw_frame(51), 2)
     assert status(sensor) == ENDED_BY_ABORT | SDRAM_READY | 1 << 16
 
 
@@ -326,7 +326,7 @@ def test_sdram_reset_ends_a_capture_and_keeps_the_count(sensor):
     store(sensor, 2)
     sensor.capture.frame_start()
     sensor.capture.sdram_reset()
-    sensor.capture.frame_end(raw_frame(60))
+    sensor.capture.frame_end(raw_frame(60), 3)
     assert status(sensor) == ENDED_BY_SDRAM_RESET | 2 << 16
     sensor.capture.sdram_initialized()
     store(sensor, 1, seed=70)
@@ -361,5 +361,70 @@ def test_readout_header_holds_the_stored_frame_index(sensor):
     assert [field(payload, 2) for payload in payloads] == [1] * 240
     assert [field(payload, 4) for payload in payloads] == list(range(240))
     assert {field(payload, 6) for payload in payloads} == {4}
-    assert payloads == telemetry.readout_datagrams(raw_frame(201), 1, 4)
-    assert telemetry.readout_record(raw_frame(201), 1, 7, 4)[:2] == [1 << 16 | 7, 4 << 16]
+    assert payloads == telemetry.readout_datagrams(raw_frame(201), 1, 4, 8)
+    assert telemetry.readout_record(raw_frame(201), 1, 7, 4, 8)[:3] == [1 << 16 | 7, 4 << 16 | 8, 1 << 16]
+
+
+# frame numbers
+def test_readout_carries_the_number_of_the_frame_start(sensor):
+    store(sensor, 3, seed=300)
+    assert arm(sensor, 4)
+    store(sensor, 2, seed=310)
+    sensor.abort()
+    store(sensor, 2, seed=320)
+    assert count(sensor) == 4
+    numbers = []
+    for index in range(4):
+        assert request_readout(sensor, index)
+        payloads = sensor.capture.readout()
+        sensor.capture.readout_done()
+        number = field(payloads[0], 8)
+        assert {(field(payload, 8), field(payload, 10)) for payload in payloads} == {(number, 1)}
+        numbers.append(number)
+    assert numbers == [3, 4, 6, 7]
+
+    # the next capture starts its own list
+    assert arm(sensor, 1)
+    store(sensor, 1, seed=330)
+    assert request_readout(sensor, 0)
+    assert field(sensor.capture.readout()[0], 8) == 8
+
+
+def test_numbers_restart_after_a_processing_reset(sensor):
+    store(sensor, 5, seed=400)
+    assert arm(sensor, 3)
+    store(sensor, 1, seed=410)
+    sensor.processing_reset()
+    store(sensor, 2, seed=420)
+    numbers = []
+    for index in range(3):
+        assert request_readout(sensor, index)
+        numbers.append(field(sensor.capture.readout()[17], 8))
+        sensor.capture.readout_done()
+    assert numbers == [5, 0, 1]
+
+
+def test_frame_that_the_processing_domain_never_started_has_no_number(sensor):
+    assert arm(sensor, 3)
+    store(sensor, 1, seed=500)
+    sensor.capture.frame(raw_frame(501), None)
+    store(sensor, 1, seed=502)
+    assert count(sensor) == 3
+    assert request_readout(sensor, 1)
+    payloads = sensor.capture.readout()
+    sensor.capture.readout_done()
+    assert {(field(payload, 8), field(payload, 10)) for payload in payloads} == {(0, 0)}
+    assert payloads == telemetry.readout_datagrams(raw_frame(501), 1, 3, None)
+    assert request_readout(sensor, 2)
+    first = sensor.capture.readout()[0]
+    assert (field(first, 8), field(first, 10)) == (1, 1)
+
+
+def test_numbers_wrap_at_16_bits(sensor):
+    sensor.next_number = 0xFFFF
+    assert arm(sensor, 2)
+    store(sensor, 2, seed=600)
+    for index, number in enumerate((0xFFFF, 0)):
+        assert request_readout(sensor, index)
+        assert field(sensor.capture.readout()[239], 8) == number
+        sensor.capture.readout_done()

@@ -257,7 +257,7 @@ def test_readout_without_destination_runs_to_its_end():
 def test_readout_to_an_ip_address_without_mac_address_is_sent():
     stack = network.Stack()
     set_destination(stack, bytes(6), SINK_IP, 50013)
-    frame = stack.send_readout(telemetry.readout_payload(0, 0, 1, [0] * 240))
+    frame = stack.send_readout(telemetry.readout_payload(0, 0, 1, 0, [0] * 240))
     assert frame[0:6] == bytes(6) and stack.counters["READOUT_SENT"] == 1
 
 

@@ -115,20 +115,41 @@ def test_sdram_word_format_and_addresses():
 
 def test_readout_datagram_fields():
     frame = raw_frame(2)
-    data = telemetry.readout_payload(4, 17, 9, frame[17])
-    assert len(data) == 488
-    assert [field(data, offset) for offset in (0, 2, 4, 6)] == [0x0002, 4, 17, 9]
-    assert [field(data, 8 + 2 * x) for x in range(240)] == list(frame[17])
-    datagrams = telemetry.readout_datagrams(frame, 4, 9)
+    data = telemetry.readout_payload(4, 17, 9, 0xBEEF, frame[17])
+    assert len(data) == 492
+    assert [field(data, offset) for offset in range(0, 12, 2)] == [0x0002, 4, 17, 9, 0xBEEF, 1]
+    assert [field(data, 12 + 2 * x) for x in range(240)] == list(frame[17])
+    datagrams = telemetry.readout_datagrams(frame, 4, 9, 0xBEEF)
     assert len(datagrams) == 240 and datagrams[17] == data and field(datagrams[239], 4) == 239
+
+
+def test_readout_datagram_of_an_unknown_number():
+    frame = raw_frame(2)
+    data = telemetry.readout_payload(4, 17, 9, None, frame[17])
+    assert len(data) == 492 and field(data, 8) == 0 and field(data, 10) == 0
+    assert data[12:] == telemetry.readout_payload(4, 17, 9, 3, frame[17])[12:]
+
+    # number 0 is a number like any other
+    assert field(telemetry.readout_payload(4, 17, 9, 0, frame[17]), 10) == 1
 
 
 def test_readout_record_words():
     frame = raw_frame(3)
-    record = telemetry.readout_record(frame, 5, 2, 7)
-    assert len(record) == 122
-    assert record[:2] == [5 << 16 | 2, 7 << 16]
-    assert record[2] == int(frame[2, 0]) << 16 | int(frame[2, 1])
+    record = telemetry.readout_record(frame, 5, 2, 7, 0x1234)
+    assert len(record) == 123
+    assert record[:3] == [5 << 16 | 2, 7 << 16 | 0x1234, 1 << 16]
+    assert record[3] == int(frame[2, 0]) << 16 | int(frame[2, 1])
+    assert telemetry.readout_record(frame, 581, 239, 582, None)[:3] == [581 << 16 | 239, 582 << 16, 0]
+
+
+def test_readout_record_repacks_to_the_payload():
+    frame = raw_frame(4)
+    record = telemetry.readout_record(frame, 300, 111, 400, 0xFEDC)
+    halves = [0x0002] + [half for word in record[:3] for half in (word >> 16, word & 0xFFFF)]
+    words = [halves[0] << 16 | halves[1], halves[2] << 16 | halves[3], halves[4] << 16 | halves[5]]
+    words += [word & 0x0FFF_0FFF for word in record[3:]]
+    payload = b"".join(word.to_bytes(4, "big") for word in words)
+    assert payload == telemetry.readout_payload(300, 111, 400, 0xFEDC, frame[111])
 
 
 # capture state machine
@@ -158,7 +179,7 @@ def test_capture_starts_at_the_next_frame_start_and_ends_on_count(sensor):
     sensor.capture.frame_start()
     assert sensor.write(CAP_FRAMES, 3)
     assert sensor.write(CAP_CONTROL, 1)
-    sensor.capture.frame_end(frames[0])
+    sensor.capture.frame_end(frames[0], None)
     assert capture_status(sensor) == CAPTURING | SDRAM_READY
     sensor.frame(frames[1])
     sensor.abort()
@@ -175,13 +196,13 @@ def test_camera_loss_keeps_the_complete_frames(sensor):
     frame = raw_frame(7)
     assert sensor.write(CAP_FRAMES, 582)
     assert sensor.write(CAP_CONTROL, 1)
-    for _ in range(300):
-        sensor.capture.frame(frame)
+    for number in range(300):
+        sensor.capture.frame(frame, number + 1000)
     sensor.lost_in_frame("pll")
     assert capture_status(sensor) == SDRAM_READY | ENDED_BY_LOSS | 300 << 16
     assert sensor.write(CAP_READ_FRAME, 299) and sensor.write(CAP_CONTROL, 4)
     assert capture_status(sensor) == READING | SDRAM_READY | ENDED_BY_LOSS | 300 << 16
-    assert sensor.capture.readout()[239] == telemetry.readout_payload(299, 239, 300, frame[239])
+    assert sensor.capture.readout()[239] == telemetry.readout_payload(299, 239, 300, 1299, frame[239])
 
 
 def test_abort_ends_the_capture_and_keeps_the_count(sensor):
@@ -190,7 +211,7 @@ def test_abort_ends_the_capture_and_keeps_the_count(sensor):
     sensor.frame(raw_frame(1))
     sensor.capture.frame_start()
     assert sensor.write(CAP_CONTROL, 2)
-    sensor.capture.frame_end(raw_frame(2))
+    sensor.capture.frame_end(raw_frame(2), 1)
     assert capture_status(sensor) == SDRAM_READY | ENDED_BY_ABORT | 1 << 16
 
 

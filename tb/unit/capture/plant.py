@@ -17,14 +17,14 @@ EQUIVALENT = "equivalent"
 
 # name, file, text to replace, replacement, the check that must report it
 PLANTS = [
-    ("pixel order", "capture_writer.sv", "word        = {4'b0, capture_data[11:0], 4'b0, capture_data[23:12]};",
-     "word        = {4'b0, capture_data[23:12], 4'b0, capture_data[11:0]};", "data"),
+    ("pixel order", "capture_writer.sv", ": {4'b0, capture_data[11:0], 4'b0, capture_data[23:12]};",
+     ": {4'b0, capture_data[23:12], 4'b0, capture_data[11:0]};", "data"),
     ("frame count", "capture_store.sv", "count <= count + 10'd1;", "count <= count + 10'd2;", "count"),
-    ("record header", "capture_store.sv", "out_data    <= {6'd0, count, 16'd0};",
-     "out_data    <= {6'd0, read_frame, 16'd0};", "readout"),
+    ("record header", "capture_store.sv", "out_data    <= {6'd0, count, header_number[15:0]};",
+     "out_data    <= {6'd0, read_frame, header_number[15:0]};", "readout"),
     ("arm during readout", "capture_regs.sv", "|| (arm && (capturing || reading || !ready))",
      "|| (arm && (capturing || !ready))", "refusal"),
-    ("refused pulse", "capture_regs.sv", "refused   <= known && is_write && !read_only && refuse;",
+    ("refused pulse", "capture_regs.sv", "refused   <= known && is_write && !read_only && refuse_now;",
      "refused   <= 1'b0;", "refusal"),
     ("several commands in one write", "capture_regs.sv", "refuse = several || (!current",
      "refuse = (!current", "refusal"),
@@ -44,8 +44,8 @@ PLANTS = [
      "                if (write_offset == 7'd60) begin", "data"),
     ("readout restarted at the cut line", "capture_store.sv", "line       <= lines;", "line       <= line;",
      "readout"),
-    ("line fetched without room", "capture_store.sv", "if (out_room && !out_write) begin",
-     "if (!out_write) begin", "data"),
+    ("line fetched without room", "capture_store.sv", "if (out_room && !out_write && !out_write_before) begin",
+     "if (!out_write && !out_write_before) begin", "data"),
     ("lines recounted after a transmit reset", "capture_store.sv",
      "taken_base  <= taken_base + taken_delta;", "taken_base  <= '0;", "readout"),
     ("fifo full flag", "capture_fifo.sv",
@@ -70,6 +70,8 @@ PLANTS = [
      "parameter int REFRESH_CYCLES  = 1100,", "refresh interval"),
     ("power-up wait", "capture.sv", "parameter int POWER_UP_CYCLES = 26667,",
      "parameter int POWER_UP_CYCLES = 20000,", "power-up"),
+    ("tag bit 7 not compared", "capture_store.sv", "number_held[20:16] == done_tag[7:3]",
+     "number_held[19:16] == done_tag[6:3]", "number"),
 ]
 
 

@@ -52,6 +52,10 @@ module tb_capture #(
     wire  [31:0] sdram_dq;
     logic        readout_valid, readout_ready = 1, readout_last, readout_record;
     logic [31:0] readout_data;
+    logic [7:0]  capture_tag = '0;
+    logic        number_write = 0;
+    logic [7:0]  number_tag = '0;
+    logic [15:0] number_value = '0;
 
     capture dut (.*);
 
@@ -89,12 +93,75 @@ module tb_capture #(
     bit  late_abort = 0;
     realtime frame_start_time [int];
 
+    // frame tags as the receiver counts them since the pixel reset
+    int      tag_next = 0;
+    int      frame_tag [int];
+    int      write_frames [$];
+    realtime write_times [$];
+
+    // The processing side writes the tag table a few microseconds after the
+    // camera's frame start, within the pixel fifo's depth.
+    function automatic void start_tag(int f);
+        capture_tag = 8'(tag_next);
+        frame_tag[f] = tag_next % 256;
+        tag_next++;
+        write_frames.push_back(f);
+        write_times.push_back($realtime + $urandom_range(300, 6000) * 1ns);
+    endfunction
+
+    // the processing side's tag table as the bench wrote it
+    localparam int NUMBER_SKIP = 1;
+    localparam int NUMBER_WRONG = 2;
+    int          number_plan [int];
+    int          number_next = 40000;
+    logic [20:0] table_entry [0:7];
+    bit          table_written [0:7];
+    bit          frame_known [int];
+    int          frame_number [int];
+    bit          frame_judged [int];
+
+    // the lookup at the frame's last pair
+    function automatic void look_up(int f);
+        logic [7:0] tag;
+        tag = 8'(frame_tag[f]);
+        frame_judged[f] = table_written[tag[2:0]];
+        frame_known[f] = table_entry[tag[2:0]][20:16] == tag[7:3];
+        frame_number[f] = frame_known[f] ? int'(table_entry[tag[2:0]][15:0]) : 0;
+    endfunction
+
+    always @(posedge clk_proc) begin
+        #1;
+        number_write = 0;
+        number_tag = 8'($urandom);
+        number_value = 16'($urandom);
+        if (write_times.size() != 0 && $realtime >= write_times[0]) begin
+            int f;
+            logic [7:0] tag;
+            f = write_frames.pop_front();
+            void'(write_times.pop_front());
+            tag = 8'(frame_tag[f]);
+            if (number_plan.exists(f) && number_plan[f] == NUMBER_WRONG)
+                tag = tag ^ 8'h80;
+            if (!rst_proc && !(number_plan.exists(f) && number_plan[f] == NUMBER_SKIP)) begin
+                number_write = 1;
+                number_tag = tag;
+                number_value = 16'(number_next);
+                table_entry[tag[2:0]] = {tag[7:3], 16'(number_next)};
+                table_written[tag[2:0]] = 1;
+                number_next++;
+            end
+        end
+    end
+
     always @(posedge clk_pixel) begin
         #1;
         capture_valid = 0;
         capture_sof = 0;
         capture_last = 0;
         capture_abort = 0;
+        capture_tag = 8'($urandom);
+        if (rst_pixel)
+            tag_next = 0;
         if (cut_request) begin
             cut_request = 0;
             if (camera_index != 0) begin
@@ -128,6 +195,10 @@ module tb_capture #(
                 capture_data = pixel_pair(camera_frame, camera_index);
                 capture_sof = camera_index == 0;
                 capture_last = camera_index == FRAME_WORDS - 1;
+                if (capture_sof)
+                    start_tag(camera_frame);
+                if (capture_last)
+                    look_up(camera_frame);
                 camera_index++;
                 camera_column++;
                 if (camera_index == FRAME_WORDS) begin
@@ -313,7 +384,7 @@ module tb_capture #(
     // readout sink: every record is checked against the words written to
     // the sdram model and against the camera, bit for bit
     int          record_words = 0;
-    logic [31:0] record [0:121];
+    logic [31:0] record [0:122];
     int          records_seen = 0;
     int          records_cut = 0;
     int          line_seen [0:239];
@@ -324,6 +395,8 @@ module tb_capture #(
     bit          sink_random = 0;
     longint      words_taken = 0;
     realtime     last_record_time;
+    int          numbers_known = 0;
+    int          numbers_unknown = 0;
 
     always @(negedge clk_tx)
         readout_ready = sink_random ? ($urandom_range(0, 3) != 0) : 1'b1;
@@ -335,7 +408,7 @@ module tb_capture #(
         end
         if (readout_valid && readout_ready && !dut.out_read_reset) begin
             words_taken++;
-            if (record_words < 122)
+            if (record_words < 123)
                 record[record_words] = readout_data;
             record_words++;
             if (readout_last) begin
@@ -349,14 +422,14 @@ module tb_capture #(
 
     function automatic void check_record();
         int id, errors, line;
-        if (record_words != 122) begin
+        if (record_words != 123) begin
             fail("readout", $sformatf("record of %0d words", record_words));
             return;
         end
-        line = int'(record[0][15:0]);
-        if (record[0][31:16] != 16'(expect_frame) || line > 239)
+        line = int'(record[0][7:0]);
+        if (record[0] != {6'd0, 10'(expect_frame), 8'd0, 8'(line)} || line > 239)
             fail("readout", $sformatf("header 0x%08x, expected frame %0d", record[0], expect_frame));
-        if (record[1] != {16'(expect_count), 16'd0})
+        if (record[1][31:16] != {6'd0, 10'(expect_count)})
             fail("readout", $sformatf("header 0x%08x, expected count %0d", record[1], expect_count));
         if (!stored.exists(expect_frame)) begin
             fail("readout", $sformatf("frame %0d was not expected to be stored", expect_frame));
@@ -364,11 +437,12 @@ module tb_capture #(
         end
         if (line > 239)
             return;
+        id = stored[expect_frame];
+        check_number(id, record[1][15:0], record[2]);
         if (line != last_line + 1)
             out_of_order++;
         last_line = line;
         line_seen[line]++;
-        id = stored[expect_frame];
         errors = 0;
         for (int w = 0; w < LINE_WORDS; w++) begin
             logic [23:0] address;
@@ -376,13 +450,33 @@ module tb_capture #(
             address = 24'(expect_frame * FRAME_WORDS + line * LINE_WORDS + w);
             written = memory_model.memory[{address[10:9], address[23:11], address[8:0]}];
             camera = stored_word(pixel_pair(id, line * LINE_WORDS + w));
-            if (record[2 + w] !== written || written !== camera) begin
+            if (record[3 + w] !== written || written !== camera) begin
                 if (errors == 0)
                     fail("data", $sformatf("stored frame %0d (camera frame %0d) line %0d word %0d: read 0x%08x, written 0x%08x, camera 0x%08x",
-                                           expect_frame, id, line, w, record[2 + w], written, camera));
+                                           expect_frame, id, line, w, record[3 + w], written, camera));
                 errors++;
             end
         end
+    endfunction
+
+    // number and known flag of the header against the lookup
+    function automatic void check_number(int id, logic [15:0] number, logic [31:0] flags);
+        int plan;
+        if (!frame_judged.exists(id) || !frame_judged[id]) begin
+            fail("number", $sformatf("camera frame %0d: its tag table entry was never written, so the lookup is undefined", id));
+            return;
+        end
+        plan = number_plan.exists(id) ? number_plan[id] : 0;
+        if (plan != 0 && frame_known[id])
+            fail("number", $sformatf("camera frame %0d, %s, still has a matching entry", id,
+                                     plan == NUMBER_SKIP ? "skipped" : "written with another tag"));
+        if (number != 16'(frame_number[id]) || flags != {15'd0, frame_known[id], 16'd0})
+            fail("number", $sformatf("camera frame %0d (tag %0d): number %0d, flags 0x%08x, expected %0d, known %0d",
+                                     id, frame_tag[id], number, flags, frame_number[id], frame_known[id]));
+        if (frame_known[id])
+            numbers_known++;
+        else
+            numbers_unknown++;
     endfunction
 
     task automatic start_readout(input int frame, input int count);
@@ -496,6 +590,7 @@ module tb_capture #(
         plan_at[id + 2] = 5000;
         plan_kind[id + 4] = PLAN_CUT;
         plan_at[id + 4] = 20000;
+        number_plan[id + 6] = NUMBER_WRONG;
         words_before = memory_model.write_words;
         memory_model.first_write = 0;
         reg_write(16'h0800, 32'h1, 0, "arm");
@@ -528,7 +623,7 @@ module tb_capture #(
         reg_write(16'h0800, 32'h2, 0, "abort while reading out");
         finish_readout(0, "readout of frame 3");
         $display("readout of one frame with the stream always ready: %0.1f us, %0.1f MB/s",
-                 (last_record_time - start) / 1.0e6, 240.0 * 122 * 4 / ((last_record_time - start) / 1.0e12) / 1.0e6);
+                 (last_record_time - start) / 1.0e6, 240.0 * 123 * 4 / ((last_record_time - start) / 1.0e12) / 1.0e6);
         sink_random = 1;
         read_frame(0, 4);
         sink_random = 0;
@@ -557,8 +652,10 @@ module tb_capture #(
         if (value != earlier)
             fail("status", $sformatf("CAP_STATUS 0x%08x before, 0x%08x after writes without effect", earlier, value));
 
-        // CAP_FRAMES written while busy applies to this arm
+        // CAP_FRAMES written while busy applies to this arm, and the
+        // processing side skips the second frame
         arm(2, first);
+        number_plan[first + 1] = NUMBER_SKIP;
         wait_status(0, 0, 2ms, "capture of 2");
         expect_status(2, 0, 0, 0, 0, "capture of the 2 frames written while busy");
         read_frame(1, 2);
@@ -651,6 +748,7 @@ module tb_capture #(
         capture_valid = 1;
         capture_sof = 1;
         capture_data = pixel_pair(id, 0);
+        start_tag(id);
         camera_index = 1;
         camera_column = 1;
         camera_gap = 0;
@@ -795,8 +893,13 @@ module tb_capture #(
     task automatic conclude();
         if (answer_cycles_max > 60)
             fail("register", $sformatf("an answer took %0d cycles", answer_cycles_max));
+        if (group == "capture" && (numbers_known == 0 || numbers_unknown == 0))
+            fail("number", $sformatf("%0d records with a known number and %0d without, expected both", numbers_known,
+                                     numbers_unknown));
         $display("%s: %0d records read back, %0d words, %0d cut by resets, answers within %0d cycles, %0d refused pulses",
                  group, records_seen, words_taken, records_cut, answer_cycles_max, refused_pulses);
+        $display("frame numbers: %0d records known, %0d unknown, %0d tag table writes", numbers_known, numbers_unknown,
+                 number_next - 40000);
         $display("sdram: %0d activates, %0d write words, %0d read words, %0d refreshes, longest interval %0d",
                  memory_model.activates, memory_model.write_words, memory_model.read_words,
                  memory_model.refreshes, memory_model.refresh_gap_max);

@@ -61,6 +61,13 @@ PLANTS = [
      "(check_slot && (check_echo || write_ok))", "(check_slot && write_ok)"),
     ("readout_none", "net_transmit.sv",
      "            readout_none      <= telemetry_ip_none;", "            readout_none      <= 1'b0;"),
+    ("readout_numbers", "net_transmit.sv",
+     "7'd2:    readout_word = {number_low, readout_data[31:16]};",
+     "7'd2:    readout_word = {readout_data[31:16], number_low};"),
+    ("readout_numbers", "net_transmit.sv",
+     "                            line_zero  <= readout_data[15:0] == '0;\n"
+     "                            number_low <= '0;\n",
+     "                            line_zero  <= readout_data[15:0] == '0;\n"),
 ]
 
 

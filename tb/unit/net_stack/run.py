@@ -506,14 +506,20 @@ def test_telemetry_off_waiting(t):
     t.counters(log, {"telemetry_sent": 1})
 
 
-def readout_line(rng, line):
+READOUT_NUMBER = 0xA5F3
+
+
+def readout_line(rng, line, number=READOUT_NUMBER):
     pixels = [rng.randrange(4096) for _ in range(240)]
-    return pixels, ref.readout_record(5, line, 17, pixels)
+    return pixels, ref.readout_record(5, line, 17, number, pixels)
 
 
-def readout_frame(pixels, line):
-    payload = ref.readout_payload(5, line, 17, pixels)
+def readout_udp(payload):
     return ref.udp_frame(TLM_MAC, TLM_IP, ref.READOUT_PORT, ref.READOUT_PORT, payload)
+
+
+def readout_frame(pixels, line, number=READOUT_NUMBER):
+    return readout_udp(ref.readout_payload(5, line, 17, number, pixels))
 
 
 def test_priority(t):
@@ -694,10 +700,55 @@ def test_readout_records(t):
     s.add("quiet")
     s.counters()
     log = t.run(s)
-    # a short record is completed with zeros, a long one is cut at 122 words
-    pixels = lines[0][0][:196] + [0] * 44
+    # a short record is completed with zeros, a long one is cut at 123 words
+    pixels = lines[0][0][:194] + [0] * 46
     t.frames(log, [readout_frame(pixels, 0), readout_frame(lines[1][0], 1), readout_frame(lines[2][0], 2)])
     t.counters(log, {"readout_sent": 3})
+
+
+def test_readout_numbers(t):
+    rng = random.Random(71)
+    s = Script()
+    setup_telemetry(s)
+    expected = []
+
+    # header fields at full width, pixel words with bits 31:28 and 15:12 set
+    pixels = [rng.randrange(4096) for _ in range(240)]
+    record = ref.readout_record(581, 239, 582, 0xFFFF, pixels)
+    noisy = record[:3] + [word | rng.randrange(1, 16) << 28 | rng.randrange(1, 16) << 12 for word in record[3:]]
+    s.add("readout", *[hex(w) for w in noisy])
+    expected.append(readout_udp(ref.readout_payload(581, 239, 582, 0xFFFF, pixels)))
+
+    # number 0 is known, an unknown number is 0 with flags bit 0 clear
+    for line, number in ((1, 0), (2, None), (3, 0x0F0F)):
+        pixels, record = readout_line(rng, line, number)
+        s.add("readout", *[hex(w) for w in record])
+        expected.append(readout_frame(pixels, line, number))
+
+    # A record that ends early is completed with zero words, so the fields
+    # of the words it has keep their place.
+    zeros = [0] * 240
+    cuts = {1: [2, 5, 11, 0, 0, 0], 2: [2, 5, 12, 17, 0x8421, 0], 3: [2, 5, 13, 17, 0x8421, 1]}
+    for length, fields in cuts.items():
+        _, record = readout_line(rng, 10 + length, 0x8421)
+        s.add("readout", *[hex(w) for w in record[:length]])
+        expected.append(readout_udp(ref.readout_fields(fields, zeros)))
+    pixels, record = readout_line(rng, 14, 0x8421)
+    s.add("readout", *[hex(w) for w in record[:64]])
+    expected.append(readout_udp(ref.readout_fields([2, 5, 14, 17, 0x8421, 1], pixels[:122] + [0] * 118)))
+
+    # a whole record after a cut one, then one cut after its first word again
+    pixels, record = readout_line(rng, 15, 0x1234)
+    s.add("readout", *[hex(w) for w in record])
+    expected.append(readout_frame(pixels, 15, 0x1234))
+    _, record = readout_line(rng, 16, 0x5678)
+    s.add("readout", *[hex(w) for w in record[:1]])
+    expected.append(readout_udp(ref.readout_fields([2, 5, 16, 0, 0, 0], zeros)))
+    s.add("quiet")
+    s.counters()
+    log = t.run(s)
+    t.frames(log, expected)
+    t.counters(log, {"readout_sent": len(expected)})
 
 
 def test_registers(t):
@@ -817,8 +868,10 @@ def test_staged(t):
     s.counters()
     log = t.run(s)
     for n, (pixels, _) in enumerate(lines):
-        expected.append(ref.udp_frame(other_mac, other_ip, 40003, 40003, ref.readout_payload(5, n, 17, pixels)))
-    expected.append(ref.udp_frame(third_mac, third_ip, 30003, 30003, ref.readout_payload(5, 0, 17, first[0])))
+        payload = ref.readout_payload(5, n, 17, READOUT_NUMBER, pixels)
+        expected.append(ref.udp_frame(other_mac, other_ip, 40003, 40003, payload))
+    payload = ref.readout_payload(5, 0, 17, READOUT_NUMBER, first[0])
+    expected.append(ref.udp_frame(third_mac, third_ip, 30003, 30003, payload))
     staged = [r["data"] for r in log.reads if 0x0B05 <= r["address"] <= 0x0B0A]
     t.check(staged == [other_mac >> 32, other_mac & 0xFFFFFFFF, other_ip, 40002, 40003, 1],
             f"staged read-back {staged}")
@@ -871,7 +924,7 @@ def test_keep(t):
                 ref.icmp_reply(HOST_MAC, HOST_IP, 0x1234, 1, b"kept", own_mac=new_mac, own_ip=new_ip),
                 ref.udp_frame(TLM_MAC, TLM_IP, 40012, 40012, ref.telemetry_payload(packet, None),
                               own_mac=new_mac, own_ip=new_ip),
-                ref.udp_frame(TLM_MAC, TLM_IP, 40013, 40013, ref.readout_payload(5, 7, 17, pixels),
+                ref.udp_frame(TLM_MAC, TLM_IP, 40013, 40013, ref.readout_payload(5, 7, 17, READOUT_NUMBER, pixels),
                               own_mac=new_mac, own_ip=new_ip),
                 ref.udp_frame(HOST_MAC, HOST_IP, new_port, HOST_PORT, response, own_mac=new_mac, own_ip=new_ip),
                 ref.arp_reply(HOST_MAC, HOST_IP, own_mac=new_mac, own_ip=later_ip)]
@@ -991,7 +1044,8 @@ def test_readout_none(t):
 
 TESTS = [test_arp, test_icmp, test_drops, test_register, test_apply, test_telemetry, test_telemetry_full,
          test_telemetry_off_waiting,
-         test_telemetry_reset, test_priority, test_readout_records, test_reset, test_proc_reset, test_registers,
+         test_telemetry_reset, test_priority, test_readout_records, test_readout_numbers, test_reset, test_proc_reset,
+         test_registers,
          test_record_cut, test_staged, test_keep, test_announce, test_drop_order, test_readout_none]
 
 

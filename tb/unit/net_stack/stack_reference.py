@@ -161,12 +161,19 @@ def telemetry_payload(packet, frame=None):
     return struct.pack(">342H", *words)
 
 
-def readout_payload(frame_index, line, count, pixels):
-    return struct.pack(">4H", 2, frame_index, line, count) + struct.pack(">240H", *pixels)
+def readout_fields(fields, pixels):
+    return struct.pack(">6H", *fields) + struct.pack(">240H", *pixels)
 
 
-def readout_record(frame_index, line, count, pixels):
-    words = [(frame_index << 16) | line, count << 16]
+def readout_payload(frame_index, line, count, number, pixels):
+    """number is None for a frame whose number is unknown."""
+    known = number is not None
+    return readout_fields([2, frame_index, line, count, number if known else 0, int(known)], pixels)
+
+
+def readout_record(frame_index, line, count, number, pixels):
+    known = number is not None
+    words = [(frame_index << 16) | line, (count << 16) | (number if known else 0), int(known) << 16]
     for x in range(0, 240, 2):
         words.append((pixels[x] << 16) | pixels[x + 1])
     return words

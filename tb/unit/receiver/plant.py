@@ -67,6 +67,8 @@ PLANTS = [
      "capture_abort <= 1'b0;", {"capture-marker"}),
     ("last toggle", "rx_pixel_fifo.sv", "last_toggle <= !last_toggle;", "last_toggle <= 1'b1;", {"last-toggle"}),
     ("table latency", "rx_correct.sv", "localparam int WAIT_STAGES = 5;", "localparam int WAIT_STAGES = 4;", {"pixel"}),
+    ("capture tag at the last pair", "cl_receiver.sv", "if (item_valid && item_sof && !item_abort)\n                capture_count",
+     "if (item_valid && item_last && !item_abort)\n                capture_count", {"capture-tag"}),
 ]
 
 

@@ -97,6 +97,7 @@ struct Frame {
     bool got_last = false;
     bool got_abort = false;
     bool toggled = false;
+    int capture_tag = -1;
 
     uint32_t expected(int index) const {
         uint32_t pair = words[index];
@@ -340,6 +341,9 @@ bool garbage_window = false;
 int normal_frames_done = 0;
 int64_t words_checked = 0;
 int64_t capture_checked = 0;
+int tag_starts = 0;
+int64_t capture_tags_checked = 0;
+int64_t pix_tags_checked = 0;
 int64_t delay_checks = 0;
 int aborts_seen = 0;
 int64_t latency_min = INT64_MAX;
@@ -382,7 +386,7 @@ void check_word(uint32_t data, bool sof, bool last) {
     words_checked++;
 }
 
-void transfer(uint32_t data, bool sof, bool last, bool abort) {
+void transfer(uint32_t data, bool sof, bool last, bool abort, int tag) {
     if (abort) {
         aborts_seen++;
         if (sof || last)
@@ -437,6 +441,12 @@ void transfer(uint32_t data, bool sof, bool last, bool abort) {
         f->received = true;
         board.open = f;
         board.index = 0;
+        if (f->capture_tag < 0)
+            fail("pix-tag", fmt("frame %d (%s) reached pix_sof without a capture_sof", f->id, f->name.c_str()));
+        else if (tag != f->capture_tag)
+            fail("pix-tag", fmt("frame %d (%s): pix_tag %d, capture_tag %d", f->id, f->name.c_str(), tag,
+                                f->capture_tag));
+        pix_tags_checked++;
         check_word(data, sof, last);
         return;
     }
@@ -490,6 +500,7 @@ void pixel_rising() {
     uint32_t cap_data = dut->capture_data;
     bool cap_last = dut->capture_last;
     bool cap_abort = dut->capture_abort;
+    int cap_tag = dut->capture_tag;
     bool last_toggle = dut->last_toggle;
     static bool previous_last_toggle = false;
     static bool previous_align = false;
@@ -520,6 +531,19 @@ void pixel_rising() {
     previous_align = align;
     previous_toggle = toggle;
     previous_reset = rst_pixel;
+
+    // every frame start of the framer since the pixel reset, modulo 256
+    if (rst_pixel)
+        tag_starts = 0;
+    if (cap_valid && cap_sof) {
+        if (cap_tag != (tag_starts & 255))
+            fail("capture-tag", fmt("capture_tag %d at frame start %d after the pixel reset", cap_tag, tag_starts));
+        tag_starts++;
+        capture_tags_checked++;
+        FramePtr f = camera.latest_started;
+        if (f && f->capture_tag < 0 && !f->words.empty() && cap_data == f->words[0])
+            f->capture_tag = cap_tag;
+    }
 
     if (cap_valid && garbage_window) {
         capture.frame.reset();
@@ -619,6 +643,7 @@ void proc_rising() {
     bool sof = dut->pix_sof;
     bool last = dut->pix_last;
     bool abort = dut->pix_abort;
+    int tag = dut->pix_tag;
     bool aligned = dut->aligned;
     static bool previous_aligned = false;
 
@@ -637,7 +662,7 @@ void proc_rising() {
     proc_cycles++;
 
     if (valid && ready)
-        transfer(data, sof, last, abort);
+        transfer(data, sof, last, abort, tag);
 
     if (aligned && !previous_aligned) {
         aligned_seen = true;
@@ -918,6 +943,20 @@ int main(int argc, char** argv) {
         std::printf("malformed frames done, frame_errors %d\n", dut->frame_errors);
     }
 
+    // frame tags through a wrap: 256 frames of one line, then a good one
+    {
+        int starts_before = tag_starts;
+        for (int i = 0; i < 256; i++)
+            camera.queue.push_back(make_frame("one line", std::vector<int>(1, kLineWords)));
+        camera.queue.push_back(good_frame());
+        FramePtr last_one = camera.queue.back();
+        run_until([&] { return last_one->closed; }, 5000, "one-line frames");
+        if (tag_starts - starts_before < 257 || tag_starts <= 256)
+            fail("capture-tag", fmt("%d frame starts in the wrap test, %d since the pixel reset",
+                                    tag_starts - starts_before, tag_starts));
+        std::printf("tag wrap done, %d frame starts since the pixel reset\n", tag_starts);
+    }
+
     // realign in mid-frame: the frame is aborted, the next one confirms
     {
         wait_line(100);
@@ -1070,6 +1109,10 @@ int main(int argc, char** argv) {
                 static_cast<int>(camera.all.size()), received, aborts_seen, words_checked, capture_checked,
                 delay_checks);
     std::printf("capture port: %d last pairs, %d aborts\n", capture_lasts, capture_aborts);
+    std::printf("frame tags: %" PRId64 " on the capture port, %" PRId64 " on the pixel fifo checked\n",
+                capture_tags_checked, pix_tags_checked);
+    if (capture_tags_checked == 0 || pix_tags_checked == 0)
+        fail("pix-tag", "no frame tag checked");
     std::printf("last_toggle: %d changes\n", last_toggles);
     if (last_toggles == 0)
         fail("last-toggle", "last_toggle never changed");

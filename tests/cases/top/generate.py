@@ -158,7 +158,7 @@ class Network:
         self.bytes += len(wire(frame)) + 20
         return f"  send {hexed(wire(frame))}{extra}" + (f" label {label}" if label else "")
 
-    def expect_line(self, channel, frame, mask=None, label="", timeout_us=None, check=None, after=False):
+    def expect_line(self, channel, frame, mask=None, label="", timeout_us=None, check=None, after=False, camera=None):
         text = f"  expect {channel} {hexed(wire(frame))}"
         if mask is not None:
             text += f" mask {hexed(mask)}"
@@ -168,6 +168,8 @@ class Network:
             text += f" check {check}"
         if after:
             text += " after"
+        if camera is not None:
+            text += f" camera {camera}"
         return text + (f" label {label}" if label else "")
 
     @staticmethod
@@ -346,6 +348,8 @@ class Run:
         self.tail_loss = False
         self.compare_optional = True
         self.frame_raw = {}
+        # camera frame of each stored frame, by its index in the capture
+        self.stored_cameras = {}
         # frames whose datagram falls in the PHY's reset, and the check that owns a block's telemetry
         self.link_down = 0
         self.telemetry_check = None
@@ -535,6 +539,13 @@ class Run:
                                         ("R", telemetry.CAP_STATUS, 0xFFFF_FFFF)], "arm during readout", check=check)
         frames = [self.net.stack.send_readout(payload) for payload in capture.readout()]
         capture.readout_done()
+
+        # After a reset or an optional frame the model's numbers are not the
+        # design's, so the testbench moves a known number by the difference
+        # that it found at the stored frame's own packet.
+        camera = None
+        if capture.numbers[capture.reading_frame] is not None:
+            camera = self.stored_cameras[capture.reading_frame]
         timeout_us = action.get("timeout_us", 2000)
         if all(frame is None for frame in frames):
             # nothing leaves, the readout runs to its end in about 240 us
@@ -545,7 +556,7 @@ class Run:
             if frame is None:
                 continue
             lines.append(self.net.expect_line("readout", frame, label=f"readout line {index}", timeout_us=timeout_us,
-                                              check=check))
+                                              check=check, camera=camera))
             if index == 0 and "apply_during" in action:
                 during = self.staged_telemetry(action["apply_during"]) + [("W", network.NET_APPLY, 2)]
                 lines += self.net.accesses(during, "telemetry settings applied during the readout", check=check)
@@ -765,13 +776,14 @@ class Run:
         self.place_group(camera, [a for a in actions if placement(a) == "before"])
 
         calibration = any(a["do"] == "calibration" for a in actions)
+        stored = self.model.capture.complete
         if role == "optional":
             probe = copy.deepcopy(self.model)
             result = probe.frame(raw)
             self.entry(camera, "optional", result, slopes=self.compare_optional)
             if any(a["do"] in ("reset_processing", "reset_pixel") for a in actions):
                 # the receiver cuts the frame at its capture port without an abort
-                self.model.capture.frame(raw, complete=False)
+                self.model.capture.frame(raw, None, complete=False)
             else:
                 self.model.capture = probe.capture
             self.after_uncertain = True
@@ -799,6 +811,8 @@ class Run:
             self.entry(camera, "required", result)
             self.last_good = camera
             self.lost_by_watchdog = False
+        if self.model.capture.complete > stored:
+            self.stored_cameras[stored] = camera
 
         self.place_group(camera, [a for a in actions if placement(a) == "after"])
 
