@@ -221,9 +221,11 @@ register-bus cases are in ``tests/cases/regbus``.
        the processing domain records the number of each tag at its frame
        start, and the store keeps the number of every stored frame
        (capture path, "Frame numbers").
-     - capture unit test of the header words; receiver unit test of the
-       tags; stack unit test of the repack; every readout datagram of the
-       top-level scenarios compared with the model's
+     - capture unit bench, check ``number`` (known, a flipped tag bit, a
+       skipped frame); receiver unit bench, checks ``capture-tag`` and
+       ``pix-tag``; stack unit test ``readout_numbers``; every readout line
+       of the top-level scenarios compared with its frame's command packet
+       number
    * - R28
      - A CAP_CONTROL write with arm and readout bits both set has no defined
        outcome.

@@ -30,7 +30,10 @@ module capture #(
 
     input  logic        clk_sdram,
     input  logic        clk_sdram_forward,
+    // the pin registers take this reset through two flops of their own
+    /* verilator lint_off SYNCASYNCNET */
     input  logic        rst_sdram,
+    /* verilator lint_on SYNCASYNCNET */
     output wire         sdram_clk,
     output wire         sdram_cke,
     output wire         sdram_cs_n,

@@ -316,8 +316,16 @@ and 49,173 flip-flops).
    window and camera clock jitter, and the 0.5 ns skew bound between the two
    samplers is checked by hand on the routed design (0.11 and 0.15 ns), not by
    a tool.
-8. A readout datagram carries the stored frame index, not the camera's frame
-   number (design review R27).
+8. Readout datagrams carry the camera's frame number of the stored frame
+   since `07bc6f7` (design review R27, capture path "Frame numbers"), with
+   three limits. A stored frame whose tag entry the processing domain did not
+   write for 256 camera frame starts (128 ms at 2,000 frames/s, for example a
+   processing reset held that long during a capture) can show a stale number
+   as known. A record cut after its second word carries a number with its
+   flag clear, which the capture path never sends because its FIFO commits
+   whole records. No top-level scenario stores a frame that the processing
+   domain never started, so the unknown number is tested in the capture unit
+   bench, the stack bench and the model, not at the pins.
 9. A 241-line frame is aborted only after its last word, so its packet leaves
    with the commands of its first 240 lines (design review R21). No scenario
    sends one.
