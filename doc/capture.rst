@@ -842,8 +842,12 @@ refresh every 1,100 cycles                 controller                           
 power-up wait of 20,000 cycles             controller                                          power-up
 =========================================  ==================================================  ================
 
-With ``make -C tb/unit/capture plant`` on 2026-12-21, 24 plants failed
-their named check and the two equivalent ones passed every test. The
+With ``make -C tb/unit/capture plant`` on 2026-12-23 (at ``07bc6f7``), 25
+plants failed their named check and the two equivalent ones passed every test
+(24 and 2 on 2026-12-21). Four rows follow lines that were rewritten, so that
+their text is found again: the pixel order and the record header, rewritten
+for the frame tag and number, the refused pulse and the line fetched without
+room, rewritten earlier. The
 controller spaces its commands by three cycles and serves a request only once
 its row compare is registered, so a tRCD or tRP of 2 leaves the command stream
 as it was. Both stay listed, and the runner requires the test to pass for

@@ -64,6 +64,7 @@ module slope_fit #(
   // input slot
   logic              slot_full;
   logic              slot_phase;
+  logic              slot_phase_x;
   logic [1:0]        slot_kind;
   logic              slot_enabled;
   logic [7:0]        slot_subap;
@@ -171,9 +172,10 @@ module slope_fit #(
 
   always_ff @(posedge clk_proc) begin
     if (reset) begin
-      slot_full  <= 1'b0;
-      slot_phase <= 1'b0;
-      pair_count <= '0;
+      slot_full    <= 1'b0;
+      slot_phase   <= 1'b0;
+      slot_phase_x <= 1'b1;
+      pair_count   <= '0;
       credit     <= 1'b0;
     end else begin
       // the credit is registered, so it lags one issue and stops at 15 records
@@ -184,10 +186,13 @@ module slope_fit #(
       else if (slot_free)
         slot_full <= 1'b0;
 
-      if (slot_free)
-        slot_phase <= 1'b0;
-      else if (issue_first)
-        slot_phase <= 1'b1;
+      if (slot_free) begin
+        slot_phase   <= 1'b0;
+        slot_phase_x <= 1'b1;
+      end else if (issue_first) begin
+        slot_phase   <= 1'b1;
+        slot_phase_x <= 1'b0;
+      end
 
       if (issue_first) begin
         if (!slot_subap_kind)
@@ -251,8 +256,18 @@ module slope_fit #(
 
   logic [35:0]       minus_operand, plus_operand;
 
-  assign minus_operand = slot_phase ? slot_ym : slot_xm;
-  assign plus_operand  = slot_phase ? slot_yp : slot_xp;
+  // The datapath reads an inverted copy of the phase. The phase itself then
+  // stays with the handshake, whose loop through the slot flags it closes; a
+  // single flip-flop was pulled toward the operand muxes, 2.6 and 3.0 ns of
+  // route each way on one seed. An identical copy would be merged back.
+  assign minus_operand = slot_phase_x ? slot_xm : slot_ym;
+  assign plus_operand  = slot_phase_x ? slot_xp : slot_yp;
+
+`ifndef SYNTHESIS
+  always @(posedge clk_proc)
+    if (!reset && !rst_proc)
+      assert (slot_phase_x == !slot_phase) else $error("the datapath's phase copy differs from the phase");
+`endif
 
   always_ff @(posedge clk_proc) begin
     if (reset)
@@ -262,10 +277,10 @@ module slope_fit #(
   end
 
   always_ff @(posedge clk_proc) begin
-    last_a       <= slot_phase || !slot_subap_kind;
+    last_a       <= !slot_phase_x || !slot_subap_kind;
     usable_a     <= slot_subap_kind && !slot_edge && !slot_flat;
-    shift_a      <= slot_phase ? slot_dy : slot_dx;
-    index_a      <= slot_phase ? slot_index : alloc_pointer[3:0];
+    shift_a      <= slot_phase_x ? slot_dx : slot_dy;
+    index_a      <= slot_phase_x ? alloc_pointer[3:0] : slot_index;
     difference_a <= {1'b0, minus_operand} - {1'b0, plus_operand};
     sum_a        <= {1'b0, minus_operand} + {1'b0, plus_operand};
     double_min_a <= {slot_min, 1'b0};
