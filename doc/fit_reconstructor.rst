@@ -29,7 +29,15 @@ frees in the cycle of a take is refilled a cycle later than before, which the
 three cycles of the lookup hide. The unit bench asserts at every take that the
 record was offered for three cycles and that the slot is empty; the assertion
 was seen to fail with the age loaded one count high and with the slot's state
-left out of ``result_ready``. A frame end or abort issues once and passes through with its
+left out of ``result_ready``. The slot loads the offered record in every
+cycle in which it is empty, so its wide enable is the inverse of one
+flip-flop and no longer the handshake; because a take only ever comes while
+the slot is empty, the last load before a record is used is its own. The
+operand muxes read an inverted copy of the slot's phase, so that the phase
+stays with the handshake loop it closes (seeds 1 and 5 of the run before
+``07bc6f7`` and seed 3 of ``07bc6f7`` had their worst processing path in
+that loop, 8.3 to 9.5 ns with up to 5.6 ns of route). A simulation assertion
+checks the copy. A frame end or abort issues once and passes through with its
 context and overrun bit.
 
 The mask bit is looked up from ``mask_set0`` or ``mask_set1``, as bit 16 of

@@ -264,9 +264,17 @@ module slope_fit #(
   assign plus_operand  = slot_phase_x ? slot_xp : slot_yp;
 
 `ifndef SYNTHESIS
-  always @(posedge clk_proc)
-    if (!reset && !rst_proc)
+  // checked from the first reset on, before which neither flop is defined
+  /* verilator lint_off PROCASSINIT */
+  bit phase_reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk_proc) begin
+    if (reset)
+      phase_reset_seen <= 1'b1;
+    if (phase_reset_seen && !reset)
       assert (slot_phase_x == !slot_phase) else $error("the datapath's phase copy differs from the phase");
+  end
 `endif
 
   always_ff @(posedge clk_proc) begin

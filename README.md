@@ -237,25 +237,26 @@ registers, which removed it.
 | Slope noise, 1,000 e- a pixel, 10 e- read | none set | 0.126 px RMS | `runs/slope_noise` |
 
 Utilization per unit from `make utilization` (synthesis with the unit
-boundaries kept, 2026-12-23, at `abaec4b`, the code of `6245344`), against the requirements'
+boundaries kept, 2026-12-23, at `07bc6f7`), against the requirements'
 estimates. LUTs count a CCU2C as 2 and a distributed RAM as 6 LUT4 positions;
 the correlator lanes' LUTs include the 144 constant look-up tables of their
-multipliers.
+multipliers. The frame number added a block RAM and 152 LUTs to the capture
+path, receiver and top level against `abaec4b`.
 
 | Unit | LUTs | Estimate | FFs | Block RAM | Estimate | Multipliers | Estimate |
 |---|---|---|---|---|---|---|---|
-| Camera Link receiver, dark/flat | 1,560 | 2,500 | 2,168 | 59 | 62 | 2 | 2 |
+| Camera Link receiver, dark/flat | 1,591 | 2,500 | 2,208 | 59 | 62 | 2 | 2 |
 | Correlator lanes (12) | 21,941 | 31,200 | 25,752 | 24 | 24 | 72 | 72 |
 | Correlator control | 1,589 | | 2,409 | 1 | | 0 | |
-| Subpixel fit, slope scaling | 1,895 | 1,800 | 1,804 | 0 | 0 | 1 | 4 |
-| Reference builder | 644 | 1,500 | 546 | 2 | 2 | 0 | 0 |
+| Subpixel fit, slope scaling | 1,898 | 1,800 | 1,804 | 0 | 0 | 1 | 4 |
+| Reference builder | 653 | 1,500 | 546 | 2 | 2 | 0 | 0 |
 | Reconstructor | 4,112 | 2,500 | 5,243 | 48 | 48 | 8 | 8 |
-| Integrators, command link, frame control | 1,067 | 1,500 | 1,194 | 2 | 1 | 3 | 2 |
+| Integrators, command link, frame control | 1,068 | 1,500 | 1,194 | 2 | 1 | 3 | 2 |
 | Register file, demultiplexer, camera control | 1,598 | | 1,076 | 0 | | 0 | |
-| MAC, UDP/IP, register protocol | 7,210 | 6,000 | 6,495 | 11 | 8 | 0 | 0 |
-| SDRAM controller, capture, readout | 1,699 | 2,700 | 2,249 | 3 | 6 | 0 | 0 |
-| Top level, resets, core glue | 756 | | 551 | 0 | | 0 | |
-| Image | 44,071 | 49,700 | 49,487 | 150 | 151 | 86 | 88 |
+| MAC, UDP/IP, register protocol | 7,243 | 6,000 | 6,511 | 11 | 8 | 0 | 0 |
+| SDRAM controller, capture, readout | 1,760 | 2,700 | 2,210 | 4 | 6 | 0 | 0 |
+| Top level, resets, core glue | 770 | | 600 | 0 | | 0 | |
+| Image | 44,223 | 49,700 | 49,553 | 151 | 151 | 86 | 88 |
 
 After place and route (`6245344`, seed 1, `runs/pnr/integration.md`) the image
 takes 46,630 TRELLIS_COMB of 83,640 (55%), 49,178 flip-flops (58%), 868

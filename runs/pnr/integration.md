@@ -532,6 +532,57 @@ clk_proc               120.00     96.95  FAIL
   from u_core.u_frame_control.toggle_sync_LUT4_C_D_CCU2C_S0_B1_TRELLIS_FF_Q_3
 ```
 
+## Runs of the frame number
+
+The readout's frame number (`07bc6f7`) adds a tag to the pixel FIFO word, the
+pixel slice and the capture FIFO's sof entry, a tag table written by the
+processing domain and a number table of one block RAM in the capture store.
+Its first netlist, the working tree before `07bc6f7` without its timing
+changes, met every clock on seeds 1, 3, 6, 7 and 8 and missed on 2, 4 and 5:
+
+```
+clock                  target      seed1      seed2      seed3      seed4      seed5      seed6      seed7      seed8
+clk_pixel               80.00     112.60     101.49     106.19     102.53     114.85     112.91     106.37      96.99
+clk_proc               120.00     120.34     122.12     122.14     130.87    109.82!     132.43     128.19     132.57
+clk_rgmii_tx           125.00     133.28     141.96     137.10     135.32     133.48     145.39     147.99     146.28
+clk_sdram              133.33     142.57    131.51!     153.75    132.31!    127.80!     136.39     133.35     151.81
+```
+
+Seeds 2 and 4 missed the SDRAM clock on the number table's read, whose
+block RAM has no output register (4.26 ns clock to output), straight into
+the header mux; seed 5 on the store's tag compare, which drove the 17 bits of
+the number with 2.5 ns of route. `07bc6f7` registers the read and the compare
+once more. The processing paths of seeds 1 (120.34 MHz) and 5 ran through
+the fit's slot handshake into the slot's wide enable; `07bc6f7` loads the
+slot whenever it is empty, so that enable is one flip-flop's inverse.
+
+`07bc6f7` passes `make pnr-seeds` (seeds 1, 2 and 4 meet every clock, hold
+included; all eight seeds routed in 2,010 to 2,296 s):
+
+```
+clock                  target      seed1      seed2      seed3      seed4      seed5      seed6      seed7      seed8
+clk_pixel               80.00     103.48     103.21      98.42     108.11     112.35     115.26     106.41     119.67
+clk_proc               120.00     132.08     125.99    104.96!     130.43     124.69     124.50     126.92     120.53
+clk_rgmii_tx           125.00     140.35     144.91     147.75     133.58    115.55!     129.85     139.16     143.18
+eth_rxc                125.00     169.92     175.44     174.13     170.79     186.50     176.80     163.69     177.24
+clk_sdram              133.33     148.19     155.01     148.50     168.89     150.31     158.30     142.45     147.36
+seed results: seed1 pass, seed2 pass, seed3 FAIL, seed4 pass, seed5 FAIL, seed6 pass, seed7 pass, seed8 pass
+```
+
+Seed 3 missed the processing clock on the fit's handshake loop, from the
+slot phase through the credit and slot flags back to the phase (9.53 ns),
+with 2.64 and 2.98 ns of route to and from a phase flip-flop that the
+operand muxes had pulled 44 columns off. Seed 5 missed the RGMII transmit
+clock on the stack's record copy: the record end through the readout FIFO's
+alive flag into the telemetry release and the line register's enable, nine
+levels and 7.1 ns of route. The committed seed's worst processing path is now
+the register file's address into its read decode (7.57 ns), its worst SDRAM
+path the store's restart (6.75 ns). The number table's crossing, a
+distributed RAM read without a clock, is among the 3.84 ns of the processing
+to SDRAM paths that the log lists, which nextpnr does not judge.
+`make crossings`: 323 pairs, 79 above three levels, deepest 9.00 (80 of 326
+on the first netlist).
+
 ## Not checked
 
 Hold was judged from the absence of nextpnr hold messages in each log. The
