@@ -58,7 +58,7 @@ Full-size runs are outside CI:
 Each figure names the run and commit it comes from.
 
 Full-device runs of the whole image (`make pnr-seeds`, nextpnr-ecp5 0.11.1,
-static placer, router1, `runs/pnr/integration.md`, 2026-12-22 and 2026-12-23; seeds 5 to 8 of `83b1936`, `a7bfe6a`, `a1a5fd9`, `0773817` and `6245344` are extra runs outside the target rule). Frequencies
+static placer, router1, `runs/pnr/integration.md`, 2026-12-22 and 2026-12-23; seeds 5 to 8 of `83b1936`, `a7bfe6a`, `a1a5fd9`, `0773817`, `6245344` and `07bc6f7` and seeds 5 and 6 of `8f63fda` are extra runs outside the target rule). Frequencies
 in MHz; every clock not listed (oscillator, RGMII receive) passed in every
 finished run, and no finished run had a hold violation.
 
@@ -169,21 +169,54 @@ finished run, and no finished run had a hold violation.
 | `6245344` | yes | 6 (extra) | **114.97** | 116.90 | 134.34 | 155.42 | 36 min |
 | `6245344` | yes | 7 (extra) | 135.24 | 120.22 | 142.25 | 153.19 | 34 min |
 | `6245344` | yes | 8 (extra) | 128.44 | 110.00 | 142.31 | 166.28 | 33 min |
+| working tree before `07bc6f7` | yes | 1 (committed) | 120.34 | 112.60 | 133.28 | 142.57 | 34 min |
+| working tree before `07bc6f7` | yes | 2 | 122.12 | 101.49 | 141.96 | **131.51** | 35 min |
+| working tree before `07bc6f7` | yes | 3 | 122.14 | 106.19 | 137.10 | 153.75 | 35 min |
+| working tree before `07bc6f7` | yes | 4 | 130.87 | 102.53 | 135.32 | **132.31** | 34 min |
+| `07bc6f7` | yes | 1 (committed) | 132.08 | 103.48 | 140.35 | 148.19 | 35 min |
+| `07bc6f7` | yes | 2 | 125.99 | 103.21 | 144.91 | 155.01 | 36 min |
+| `07bc6f7` | yes | 3 | **104.96** | 98.42 | 147.75 | 148.50 | 36 min |
+| `07bc6f7` | yes | 4 | 130.43 | 108.11 | 133.58 | 168.89 | 38 min |
+| `07bc6f7` | yes | 5 (extra) | 124.69 | 112.35 | **115.55** | 150.31 | 34 min |
+| `07bc6f7` | yes | 6 (extra) | 124.50 | 115.26 | 129.85 | 158.30 | 34 min |
+| `07bc6f7` | yes | 7 (extra) | 126.92 | 106.41 | 139.16 | 142.45 | 34 min |
+| `07bc6f7` | yes | 8 (extra) | 120.53 | 119.67 | 143.18 | 147.36 | 36 min |
+| `8f63fda` | yes | 1 (committed) | 126.02 | 122.00 | 144.03 | 151.70 | 39 min |
+| `8f63fda` | yes | 2 | **107.98** | 113.30 | 144.28 | 158.53 | 33 min |
+| `8f63fda` | yes | 3 | **111.51** | 105.23 | 145.79 | **122.61** | 34 min |
+| `8f63fda` | yes | 4 | 128.42 | 105.62 | 147.73 | 158.68 | 34 min |
+| `8f63fda` | yes | 5 (extra) | 125.09 | 105.73 | 144.74 | 138.41 | 39 min |
+| `8f63fda` | yes | 6 (extra) | 121.30 | 116.60 | 141.36 | 148.19 | 37 min |
 
-At `6245344`, the netlist of the head, **`make pnr-seeds` passes**: the
+At `8f63fda`, whose netlist is that of the head (`04e1c07` changed only
+simulation code), **`make pnr-seeds` passes**: the committed seed 1 and seed
+4 meet every clock, hold included (processing 126.02 and 128.42 MHz, pixel
+122.00 and 105.62, RGMII transmit 144.03 and 147.73, SDRAM 151.70 and
+158.68 MHz), as do the extra seeds 5 and 6, and all six routed in 33 to 39
+minutes. Seeds 2 and 3 miss the processing clock inside the correlator's
+input control (107.98 and 111.51 MHz), and seed 3 the SDRAM clock on the
+frame number table's read (122.61 MHz). `8f63fda` adds the readout's frame
+number (`07bc6f7`) and moves the fit's slot handshake off its worst paths:
+the slot loads whenever it is empty and the operand muxes read a copy of the
+phase. `07bc6f7` passed the rule as well (seeds 1, 2 and 4; seed 3 missed the
+processing clock on the fit's phase loop). `runs/pnr/integration.md` has
+each path, and the placement picture `runs/pnr/placement.png` is of
+`8f63fda` seed 1.
+
+At `6245344`, the netlist before the frame number, `make pnr-seeds` passed: the
 committed seed 1 and seeds 2, 3 and 4 meet every clock, hold included
 (processing 121.43, 135.69, 132.17 and 125.22 MHz, pixel 112.64 to 126.90,
 RGMII transmit 136.54 to 150.85, SDRAM 147.25 to 164.69 MHz), and every seed
 routed, in 32 to 38 minutes. Of the four extra seeds run beside them, three
 meet every clock and seed 6 misses the processing clock (114.97 MHz, the fit's
-slot handshake), so the processing clock's margin is thin (known issue 1).
+slot handshake), so the processing clock's margin was thin (known issue 1).
 The netlist before it, `0773817`, was the first on which all eight seeds
 routed: each correlator multiplier takes its control and select pins from
 constant look-up tables of its own instead of the one constant net, whose
 arcs into those pins had stalled router1 (known issue 2). Its misses (camera
 control's write path, the capture store's chain and the telemetry release)
 were removed in `aa42a09` and `6245344`; `runs/pnr/integration.md` has each
-path. The placement picture `runs/pnr/placement.png` is of `6245344` seed 1.
+path.
 
 Before it, at `a7bfe6a`, the committed seed 1 and seeds 3 and 4 met every
 clock (processing 122.49, 122.85 and 124.41 MHz), but seed 2 stalled in
@@ -218,22 +251,22 @@ registers, which removed it.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Latency, last pixel to last command bit | at most 25 us | 11.967 us maximum (11,966.879 ns); 11.967 us (11,966.906 ns) over 773 frames of the full set | `make sim-ci` in the clean-clone CI runs at `f9dc3e3`, `77b1113`, `7155807`, `f61f923`, `38aad8c` and `0e91439` (the same figures), 73 frames of 11 scenarios; `make sim-full` at `f9dc3e3`, `77b1113`, `f61f923` and `4938b13` (the code of `6245344`; the same figures, 33 of 33 in 3,014 s) |
+| Latency, last pixel to last command bit | at most 25 us | 11.967 us maximum (11,966.879 ns) over 73 frames of the CI set; 11.967 us (11,966.906 ns) over 773 frames of the full set | `make sim-ci` in the clean-clone CI runs at `07bc6f7` and `04e1c07` (the code of `8f63fda`), and before them at `f9dc3e3`, `77b1113`, `7155807`, `f61f923`, `38aad8c` and `0e91439` (the same figures); `make sim-full` at `8f63fda` (33 of 33 in 2,552 s) and `07bc6f7` (33 of 33 in 2,752 s), and before them at `f9dc3e3`, `77b1113`, `f61f923` and `4938b13` (the same figures) |
 | Latency spread | at most one 120 MHz cycle, 8.33 ns | 4.238 ns measured (4.996 ns over the full set); derived bound 6.77 ns | the same runs; bound in the specification, "Command launch" |
-| Slopes, commands and telemetry against the model | bit exact | 15 of 15 CI scenarios pass; 33 of 33 full scenarios pass | the same runs; CI at `7155807`, `f61f923` and `0e91439`, `make sim-full` and `make sim-coverage` (33 of 33) at `f61f923` and `7155807`, `make sim-full` (33 of 33) at `4938b13` |
-| Line coverage of `rtl/` by the top-level scenarios | 90% (`make sim-coverage`) | 95.5%, 5,908 of 6,187 lines (95.4%, 5,782 of 6,063, at `7155807`) | `make sim-coverage` at `abaec4b` (the code of `6245344`, 33 of 33 in 3,705 s) and `7155807`, `runs/sim/coverage.md` |
+| Slopes, commands and telemetry against the model | bit exact | 15 of 15 CI scenarios pass; 33 of 33 full scenarios pass | the same runs, and `make sim-coverage` (33 of 33) at `8f63fda` |
+| Line coverage of `rtl/` by the top-level scenarios | 90% (`make sim-coverage`) | 95.5%, 5,972 of 6,254 lines (95.5%, 5,908 of 6,187, at `abaec4b`) | `make sim-coverage` at `8f63fda` (33 of 33 in 3,523 s) and `abaec4b`, `runs/sim/coverage.md` |
 | Processing units alone | 160 MHz | all but the correlator (124.58 and 120.13 MHz) and the reconstructor (153.44 and 154.61 MHz) | `runs/timing/README.md`, `make ooc-units` at `23d2830` |
 | Units of the other domains alone | a third above their clocks | all pass, the MAC, stack and register unit together 158.96 MHz against 166 | `runs/timing/other_domains.md` |
 | Logic depth, processing domain | 8 levels | 8 levels at most (correlator 11 before) | `runs/timing/README.md` |
-| Paths between units | at most 3 levels (`make crossings`) | not met: 77 to 91 pairs above 3, deepest 8 to 9 levels (77 to 80 above 3, deepest 7.25 to 9.00 at `d39f630`, `83b1936`, `a7bfe6a`, `0773817` and `6245344`; at `6245344` 79 pairs, deepest 9 levels from the register demultiplexer's address into the register file's decode); the worst paths of the full-device runs fell to 5 to 6 levels | `runs/timing/crossings.md`, netlists `1c76843` to `255d45c`; `make crossings` after `make pnr-seeds` at `d39f630`, `83b1936`, `a7bfe6a`, `0773817`, `6245344`, `runs/pnr/integration.md` |
-| Capture at minimum blanking | the camera's rate | 317.3 MB/s over 582 frames, worst FIFO fill 4 of 512 (7 in `i_capture`), refresh overhead 1.09% | `make sim-full` at `f9dc3e3`, `f61f923` and `4938b13` (the same figures), `z_capture_582` |
-| Readout rate | what telemetry leaves | 110.1 MB/s of UDP payload, 108.2 to 108.9 MB/s beside telemetry | the same run and `l_telemetry_readout` |
-| Telemetry | one datagram per frame at 2,000 frames/s, none dropped during a readout | every frame packet compared with the model, 5 frames inside 2 readouts, TLM_DROPPED 0, spacing 496 to 502 us at 2,000 frames/s | `make sim-full` at `f9dc3e3` and `4938b13` (the same figures), `l_telemetry_readout` |
-| Register round trip at the pins | none set | 2.099 us for one access, 75.772 us for the longest setup packet at `f9dc3e3`; at `f61f923` 1.627 us is the shortest round trip of any scenario and 75.772 us the longest | the same; `make sim-full` at `f61f923`, every scenario |
+| Paths between units | at most 3 levels (`make crossings`) | not met: at `8f63fda` 76 of 324 pairs above 3, deepest 8 levels; 79 to 80 pairs above 3, deepest 9.00, at `07bc6f7` and the netlists from `d39f630` to `6245344`, 77 to 91 before | `make crossings` after `make pnr-seeds`, `runs/pnr/integration.md`; `runs/timing/crossings.md` for `1c76843` to `255d45c` |
+| Capture at minimum blanking | the camera's rate | 317.3 MB/s over 582 frames, worst FIFO fill 4 of 512 (7 in `i_capture`), refresh overhead 1.09% | `make sim-full` at `8f63fda` and `07bc6f7`, and before them at `f9dc3e3`, `f61f923` and `4938b13` (the same figures), `z_capture_582` |
+| Readout rate | what telemetry leaves | 110.2 MB/s of UDP payload (492-byte payloads with the frame number, 110.1 MB/s with 488 bytes before `07bc6f7`), 108.3 to 109.0 MB/s beside telemetry | `make sim-full` at `8f63fda`, `z_capture_582` and `l_telemetry_readout` |
+| Telemetry | one datagram per frame at 2,000 frames/s, none dropped during a readout | every frame packet compared with the model, 5 frames inside 2 readouts, none without a datagram, spacing 497 to 500 us at 2,000 frames/s | `make sim-full` at `8f63fda`, and before it at `f9dc3e3` and `4938b13`, `l_telemetry_readout` |
+| Register round trip at the pins | none set | 1.627 us the shortest round trip of any scenario, 75.772 us the longest setup packet (2.099 us for one access at `f9dc3e3`) | `make sim-full` at `8f63fda` and `f61f923`, every scenario |
 | Register protocol models | no error, no deadlock | 725,898 and 1,935,836 states, 54 s and 65 s | `make model`, 2026-12-21, `runs/murphi` |
-| Model tests | every rule of the specification | 426 pass | `make test-model` in the CI runs at `f9dc3e3`, `77b1113` and `38aad8c` |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 8 of 8 steps passed in 1,356 s (22.6 min) at `91aec6a` with nothing else running (test-units 408 s, sim-ci 662 s, synth 546 s beside them, plant-check 237 s, 6 of 6 plants caught); 8 of 8 in 1,488 s (24.8 min, above the aim) at `0e91439` (the code of `6245344`) beside a full-length simulation of six scenarios at a time and the planted-fault simulations (test-units 415 s, sim-ci 744 s, synth 578 s beside them, plant-check 274 s, 6 of 6 plants caught, latency 11,966.879 ns maximum and 4.238 ns spread over 73 frames); at `6ce3655` 7 of 8 in 1,507 s, the docs step failed on a table cell of the stack document (fixed in `0e91439`); 8 of 8 in 1,380 s at `0773817` beside eight place and route runs; 8 of 8 steps passed in 1,230 s (20.5 min) at `92aae5e` (the code of `a1a5fd9`) beside four place and route runs (test-units 337 s, sim-ci 632 s, synth 462 s beside them, plant-check 216 s); 8 of 8 in 1,240 s (20.7 min) at `ed2422d` (the code of `a7bfe6a`) beside eight place and route runs (test-units 341 s, sim-ci 633 s, synth 459 s beside them, plant-check 223 s, 6 of 6 plants caught, latency 11,966.879 ns maximum and 4.238 ns spread over 73 frames); 8 of 8 in 1,215 s (20.3 min) at `6861382` beside four place and route runs (test-units 356 s, sim-ci 597 s, synth 511 s beside them, plant-check 221 s); 8 of 8 in 1,455 s (24.3 min, above the aim) at `ef650dd` (the code of the head) on this session's machine with nothing else running: test-units 421 s, sim-ci 764 s, synth 578 s beside them, plant-check 216 s; the same machine took 1,163 s (19.4 min) at `38aad8c` beside four place and route runs: test-units 315 s, sim-ci 579 s, synth 415 s beside them, plant-check 226 s; 8 of 8 in 1,154 s at `7155807` and 1,315 s at `f61f923`; at `255d45c` 7 of 8, plant-check failed on a planted row whose anchor line the fit's change had rewritten (fixed in `6f9df4c`). 8 of 8 steps passed in 560 s (9.3 min) at `77b1113` beside four place and route runs and two simulations: test-units 162 s, sim-ci 278 s, synth 229 s beside them, plant-check 97 s. 8 of 8 in 1,093 s (18.2 min) at `f9dc3e3` on a machine shared with eight place and route runs and two simulations (load about 15 on 15 cores): test-units 345 s, sim-ci 527 s, synth 465 s beside them, plant-check 189 s. At `2663c7e` 1,585 s and at `98780df` 2,575 s before the unit benches, scenarios and plants ran side by side | `.ci/run`, 2026-12-22 and 2026-12-23 |
-| Planted faults | every one caught | 6 of 6 in CI at `f9dc3e3`, `77b1113`, `38aad8c` and `0e91439`; 31 of 31 in `make sim-plants` | the CI runs; `make sim-plants` at `0e91439` (2,073 s), `f61f923`, `77b1113`, `f9dc3e3`, `a5db53e` and `98780df` |
+| Model tests | every rule of the specification | 432 pass | `make test-model` in the CI runs at `07bc6f7` and `04e1c07` (426 before the frame number) |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 8 of 8 steps passed in 1,197 s (20.0 min) at `04e1c07` (the code of `8f63fda`) beside `make sim-coverage` (test-units 336 s, sim-ci 607 s, synth 476 s beside them, plant-check 208 s, 6 of 6 plants caught, latency 11,966.879 ns maximum and 4.238 ns spread over 73 frames); at `8f63fda` 7 of 8 in 1,251 s, test-units failed: the reference builder's core bench stopped on the fit's new assertion before its first reset (fixed in `04e1c07`); 8 of 8 in 1,531 s (25.5 min, above the aim) at `07bc6f7` beside eight place and route runs, `make sim-full` and the capture unit's plant list (test-units 481 s, sim-ci 755 s, synth 705 s beside them, plant-check 257 s); 8 of 8 steps passed in 1,356 s (22.6 min) at `91aec6a` with nothing else running (test-units 408 s, sim-ci 662 s, synth 546 s beside them, plant-check 237 s, 6 of 6 plants caught); 8 of 8 in 1,488 s (24.8 min, above the aim) at `0e91439` (the code of `6245344`) beside a full-length simulation of six scenarios at a time and the planted-fault simulations (test-units 415 s, sim-ci 744 s, synth 578 s beside them, plant-check 274 s, 6 of 6 plants caught, latency 11,966.879 ns maximum and 4.238 ns spread over 73 frames); at `6ce3655` 7 of 8 in 1,507 s, the docs step failed on a table cell of the stack document (fixed in `0e91439`); 8 of 8 in 1,380 s at `0773817` beside eight place and route runs; 8 of 8 steps passed in 1,230 s (20.5 min) at `92aae5e` (the code of `a1a5fd9`) beside four place and route runs (test-units 337 s, sim-ci 632 s, synth 462 s beside them, plant-check 216 s); 8 of 8 in 1,240 s (20.7 min) at `ed2422d` (the code of `a7bfe6a`) beside eight place and route runs (test-units 341 s, sim-ci 633 s, synth 459 s beside them, plant-check 223 s, 6 of 6 plants caught, latency 11,966.879 ns maximum and 4.238 ns spread over 73 frames); 8 of 8 in 1,215 s (20.3 min) at `6861382` beside four place and route runs (test-units 356 s, sim-ci 597 s, synth 511 s beside them, plant-check 221 s); 8 of 8 in 1,455 s (24.3 min, above the aim) at `ef650dd` (the code of the head) on this session's machine with nothing else running: test-units 421 s, sim-ci 764 s, synth 578 s beside them, plant-check 216 s; the same machine took 1,163 s (19.4 min) at `38aad8c` beside four place and route runs: test-units 315 s, sim-ci 579 s, synth 415 s beside them, plant-check 226 s; 8 of 8 in 1,154 s at `7155807` and 1,315 s at `f61f923`; at `255d45c` 7 of 8, plant-check failed on a planted row whose anchor line the fit's change had rewritten (fixed in `6f9df4c`). 8 of 8 steps passed in 560 s (9.3 min) at `77b1113` beside four place and route runs and two simulations: test-units 162 s, sim-ci 278 s, synth 229 s beside them, plant-check 97 s. 8 of 8 in 1,093 s (18.2 min) at `f9dc3e3` on a machine shared with eight place and route runs and two simulations (load about 15 on 15 cores): test-units 345 s, sim-ci 527 s, synth 465 s beside them, plant-check 189 s. At `2663c7e` 1,585 s and at `98780df` 2,575 s before the unit benches, scenarios and plants ran side by side | `.ci/run`, 2026-12-22 and 2026-12-23 |
+| Planted faults | every one caught | 6 of 6 in CI at `04e1c07`, `07bc6f7`, `0e91439`, `38aad8c`, `77b1113` and `f9dc3e3`; 31 of 31 in `make sim-plants` | the CI runs; `make sim-plants` at `8f63fda` (1,319 s), `0e91439` (2,073 s), `f61f923`, `77b1113`, `f9dc3e3`, `a5db53e` and `98780df` |
 | Slope noise, 1,000 e- a pixel, 10 e- read | none set | 0.126 px RMS | `runs/slope_noise` |
 
 Utilization per unit from `make utilization` (synthesis with the unit
@@ -258,29 +291,31 @@ path, receiver and top level against `abaec4b`.
 | Top level, resets, core glue | 770 | | 600 | 0 | | 0 | |
 | Image | 44,223 | 49,700 | 49,553 | 151 | 151 | 86 | 88 |
 
-After place and route (`6245344`, seed 1, `runs/pnr/integration.md`) the image
-takes 46,630 TRELLIS_COMB of 83,640 (55%), 49,178 flip-flops (58%), 868
-distributed RAM write ports, 150 DP16KD of 208, 86 MULT18X18D of 156, 4
-EHXPLLL of 4, 8 global buffers and 93 pins (at `a527a04` 46,025 TRELLIS_COMB
-and 49,173 flip-flops).
+After place and route (`8f63fda`, seed 1, `runs/pnr/integration.md`) the image
+takes 46,721 TRELLIS_COMB of 83,640 (55%), 49,181 flip-flops (58%), 874
+distributed RAM write ports, 151 DP16KD of 208, 86 MULT18X18D of 156, 4
+EHXPLLL of 4, 8 global buffers and 93 pins (at `6245344` 46,630
+TRELLIS_COMB, 49,178 flip-flops and 150 DP16KD).
 
 ## Known issues
 
-1. The processing clock meets 120 MHz with little margin. At `6245344`
-   `make pnr-seeds` passes: the committed seed 1 and seeds 2 to 4 meet every
-   clock, hold included (processing 121.43, 135.69, 132.17 and
-   125.22 MHz), and every seed routes; but the committed seed's margin is
-   1.2%, and of the four extra seeds run beside them (outside the rule) seed
-   6 missed the processing clock (114.97 MHz, the fit's slot phase through
-   its credit and slot flags into the slot's subaperture register, 8.70 ns
-   with 6.9 ns of route). Every netlist before `6245344` failed the rule
-   (`runs/pnr/integration.md` and the table above): the last ones on the
-   capture store's chain of advance conditions, camera control's write path
-   and the telemetry release, earlier on paths between units spread over the
-   device. The cause of the thin margin is routing distance on a device
-   whose middle the correlator fills (49,000 flip-flops, 58%); the attempts
-   are recorded in `runs/pnr/closure.md`, `runs/timing/README.md`,
-   `runs/pnr/floorplan.md` and `runs/pnr/integration.md`.
+1. The processing clock meets 120 MHz on the committed seed with 5% margin,
+   but not on every seed. At `8f63fda` (the head's netlist) `make pnr-seeds`
+   passes with seeds 1 and 4 (126.02 and 128.42 MHz) and the extra seeds 5
+   and 6 (125.09 and 121.30 MHz), while seeds 2 and 3 miss it (107.98 and
+   111.51 MHz) inside the correlator's input control, the line start and
+   prepared shift through the slot, take and job decisions. The fit's slot
+   handshake, the worst path of several seeds of `6245344` and `07bc6f7`
+   (104.96 to 114.97 MHz), no longer appears. Every netlist before
+   `6245344` failed the rule (`runs/pnr/integration.md` and the table
+   above). The cause of the spread is routing distance on a device whose
+   middle the correlator fills (49,000 flip-flops, 58%); the attempts are
+   recorded in `runs/pnr/closure.md`, `runs/timing/README.md`,
+   `runs/pnr/floorplan.md` and `runs/pnr/integration.md`. Seed 3 of
+   `8f63fda` also misses the SDRAM clock (122.61 MHz) on the frame number
+   table's read, a block RAM without its output register, 3.89 ns of route
+   from the register beside the store; a second register beside the block
+   RAM is the next step, not built.
 2. Router1 stalled on some seeds of every netlist until `a1a5fd9` (a seed
    stalled with 14 to 14,099 arcs left and was stopped at 4,500 s). A debug
    rerun put the constant-zero net's arcs into the correlator multipliers'
@@ -300,9 +335,10 @@ and 49,173 flip-flops).
    154.61 MHz, limited by block RAM outputs without their output register
    (the synthesis front end refuses REGMODE on an inferred DP16KD).
 4. The paths between units do not meet the bound of three logic levels that
-   `make crossings` checks (77 to 91 pairs above it, deepest 8 to 9 levels,
-   `runs/timing/crossings.md`); the routed worst paths between units fell to
-   5 to 6 levels.
+   `make crossings` checks: 76 of 324 pairs above it at `8f63fda`, deepest 8
+   levels (79 to 91 pairs, deepest up to 9, on earlier netlists,
+   `runs/timing/crossings.md`, `runs/pnr/integration.md`); the routed worst
+   paths between units fell to 5 to 6 levels.
 5. The SDRAM read and command margins at the assumed worst corners are 0.29
    and 0.31 ns, with the PLL phase error between CLKOS and CLKOP and the skew
    between their global networks not in the budget. The SDRAM timing figures
@@ -365,27 +401,29 @@ and 49,173 flip-flops).
 13. The capture FIFO's true fill reached 7 entries in `i_capture` at
     `f9dc3e3`, the 7 derived in the capture chapter, far inside its 512.
 14. Line coverage of the top-level scenarios (`make sim-coverage` at
-    `abaec4b`, `runs/sim/coverage.md`) is 95.5% of the lines of `rtl/`
-    (5,908 of 6,187, target 90%), with 33 of 33 scenarios passed. Not reached
+    `8f63fda`, `runs/sim/coverage.md`) is 95.5% of the lines of `rtl/`
+    (5,972 of 6,254, target 90%), with 33 of 33 scenarios passed. Not reached
     at the top level: a capture FIFO that fills (the capture writer's abort
-    marker, 60% of its lines), the spare register of the register slice, the
+    marker, 63% of its lines), the spare register of the register slice, the
     MAC receiver's non-gigabit and broken-preamble branches, MDIO command
     refusals, and the camera control's error answers and register reads. The
-    unit benches were not run with coverage. `make sim-full` (33 of 33) and
-    `make sim-plants` (31 of 31) ran at `f9dc3e3`, at `77b1113` and on the
-    code of `6245344` (`4938b13`, `0e91439`) with the same figures.
+    unit benches were not run with coverage. `make sim-full` (33 of 33) ran
+    at `8f63fda` and `07bc6f7`, and `make sim-plants` (31 of 31) at
+    `8f63fda`, with the figures of the table above.
 15. The CI run at `ef650dd` took 1,455 s (24.3 min) on an otherwise idle
     machine, above the aim of about twenty minutes; the scenarios (764 s) and
     the synthesis beside them (578 s) set it. The same machine took 1,163 s
     at `38aad8c` beside four place and route runs, and an earlier session's
     machine 560 s at `77b1113`; the cause of the spread was not established
     and the run time was not reduced. At `0e91439` it took 1,488 s beside a
-    full-length simulation and the planted-fault simulations.
+    full-length simulation and the planted-fault simulations, at `07bc6f7`
+    1,531 s beside eight place and route runs and a full-length simulation,
+    and at `04e1c07` 1,197 s beside the coverage run.
 16. Release runs not done: gate-level smoke test of the netlist, a four-state
     run of the whole top level, and a tool that compares the routed delay of
     every clock crossing with its bound. The bitstream packs: `ecppack
-    --compress` (the `make bitstream` rule) on the routed `6245344` seed 1
-    gave 1,498,081 bytes (`runs/pnr/integration.md`). For the four-state run,
+    --compress` (the `make bitstream` rule) on the routed `8f63fda` seed 1
+    gave 1,507,747 bytes (`runs/pnr/integration.md`). For the four-state run,
     Icarus Verilog 13 did not elaborate the RTL (a loop variable inside a
     size cast in the reconstructor's set control, and a field of a struct
     array element in the integrators, stopped it with an error and an

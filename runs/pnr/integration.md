@@ -471,7 +471,7 @@ other clocks as misses):
 | `0773817` | 119.15 | 124.41 | 125.14 | 117.56 | RGMII tx on seed 1, SDRAM on 2 to 4 | fails |
 | `6245344` | 121.43 | 135.69 | 132.17 | 125.22 | none | passes |
 
-The placement picture `placement.png` is of `6245344`, seed 1, the committed
+The placement picture before it was of `6245344`, seed 1, the committed
 seed, which met every clock: the correlator (red) fills the middle, the right
 and the bottom, the reconstructor (green) the left middle, the fit (blue) and
 the register file (pink) the top middle with the capture store (teal) beside
@@ -582,6 +582,51 @@ distributed RAM read without a clock, is among the 3.84 ns of the processing
 to SDRAM paths that the log lists, which nextpnr does not judge.
 `make crossings`: 323 pairs, 79 above three levels, deepest 9.00 (80 of 326
 on the first netlist).
+
+`8f63fda` gives the operand muxes an inverted copy of the slot phase, so
+the phase stays with the handshake. Its netlist is that of the head (the
+later commits change simulation code only). It passes `make pnr-seeds`:
+seeds 1 and 4 meet every clock, hold included, and so do the extra seeds 5
+and 6; all six routed in 1,999 to 2,361 s.
+
+```
+clock                  target      seed1      seed2      seed3      seed4      seed5      seed6
+clk_pixel               80.00     122.00     113.30     105.23     105.62     105.73     116.60
+clk_proc               120.00     126.02    107.98!    111.51!     128.42     125.09     121.30
+clk_rgmii_tx           125.00     144.03     144.28     145.79     147.73     144.74     141.36
+eth_rxc                125.00     173.43     174.22     182.55     189.86     185.63     157.88
+clk_sdram              133.33     151.70     158.53    122.61!     158.68     138.41     148.19
+seed results: seed1 pass, seed2 FAIL, seed3 FAIL, seed4 pass, seed5 pass, seed6 pass
+```
+
+No seed has its worst processing path in the fit any more. Seeds 2 and 3
+missed the processing clock inside the correlator's input control: the line
+start flag through the slot and take decisions into the event count (9.26 ns,
+seed 2) and the prepared shift into the job decision (8.97 ns, seed 3). Seed 3 missed the SDRAM clock on the number
+table's read, 4.26 ns clock to output and 3.89 ns of route to its first
+register beside the store; a second register that may sit beside the block
+RAM would remove it, and was not built. The committed seed's worst
+processing path runs from the pixel slice's sof flag into the reference
+builder's hold (7.94 ns). `make crossings`: 324 pairs, 76 above three
+levels, deepest 8.00. The routed seed 1 packs: `ecppack --compress` wrote a
+1,507,747-byte bitstream in 5.9 s.
+
+| Netlist | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Other clocks missed | Rule |
+|---|---|---|---|---|---|---|
+| `6245344` | 121.43 | 135.69 | 132.17 | 125.22 | none | passes |
+| working tree before `07bc6f7` | 120.34 | 122.12 | 122.14 | 130.87 | SDRAM on seeds 2 and 4 | passes (seeds 1, 3) |
+| `07bc6f7` | 132.08 | 125.99 | 104.96 | 130.43 | none | passes (seeds 1, 2, 4) |
+| `8f63fda` | 126.02 | 107.98 | 111.51 | 128.42 | SDRAM on seed 3 | passes (seeds 1, 4) |
+
+The placement picture `placement.png` is now of `8f63fda`, seed 1: the
+correlator (red) fills the middle, the right and the bottom, the
+reconstructor (green) the left middle, the fit (orange) the top right of the
+middle with the register file (pink) and the capture store (teal) to its
+left, the integrators (brown), telemetry builder (olive) and reference
+builder (navy) below the fit's right end, the calibration table (magenta) a
+block RAM row across the top third, and the Ethernet transmitter (blue),
+register unit (cyan), stack receiver (lime) and stack registers (dark red)
+the bottom left.
 
 ## Not checked
 

@@ -88,3 +88,38 @@ rtl/receiver/rx_delay_step.sv                    35/   37   94.6%  missed 62, 63
 rtl/receiver/rx_framer.sv                       145/  153   94.8%  missed 105, 106, 149, 150, 151, 152, 196, 197
 rtl line coverage 5908/6187 = 95.5% (target 90%) from 33 runs, 95 lines partly reached
 ```
+
+## `8f63fda`, the frame number and the fit's phase copy
+
+`make sim-coverage` at `8f63fda` (2026-12-23, 3,523 s, beside six place and
+route runs, `make sim-plants` and a CI run). The scenarios passed 33 of 33.
+The same 21 files stay below 95%. The frame number's new lines are reached:
+the receiver and the capture unit's top 100%, the capture store 310 of 321
+(96.6%). The lines of `rtl/`
+grew from 6,187 to 6,254.
+
+```
+$ make sim-coverage     # 8f63fda, files below 95 %
+rtl/core/stream_slice.sv                          9/   15   60.0%  missed 34, 35, 41, 42, 43, 44
+rtl/capture/capture_writer.sv                    17/   27   63.0%  missed 41, 42, 57, 58, 61, 62, 63, 66, 67, 68
+rtl/net/eth_mac_registers.sv                     70/   89   78.7%  missed 125, 129, 130, 133, 137, 138, 139, 150, 153, 154, 171, 172 ...
+rtl/net/eth_rx.sv                                64/   81   79.0%  missed 101, 102, 103, 104, 105, 106, 107, 113, 114, 119, 120, 127 ...
+rtl/regbus/regbus_ram.sv                          5/    6   83.3%  missed 21
+rtl/regbus/regbus_crossing.sv                    69/   79   87.3%  missed 129, 130, 131, 132, 133, 139, 140, 141, 142, 143
+rtl/core/camera_control.sv                      147/  168   87.5%  missed 158, 159, 163, 166, 167, 169, 170, 171, 172, 173, 284, 285 ...
+rtl/core/integrators.sv                         128/  143   89.5%  missed 87, 88, 89, 92, 93, 99, 100, 178, 179, 271, 272, 273 ...
+rtl/net/eth_rx_fifo.sv                           90/   99   90.9%  missed 92, 184, 185, 192, 193, 194, 195, 196, 197
+rtl/receiver/rx_pixel_fifo.sv                    93/  102   91.2%  missed 100, 101, 105, 106, 107, 108, 109, 110, 155
+rtl/receiver/rx_correct.sv                       11/   12   91.7%  missed 57
+rtl/net/net_transmit.sv                         367/  400   91.8%  missed 139, 152, 158, 159, 160, 161, 162, 163, 269, 270, 297, 298 ...
+rtl/net/eth_tx.sv                                77/   83   92.8%  missed 89, 102, 103, 104, 142, 143
+rtl/regbus/regbus_master.sv                      68/   73   93.2%  missed 115, 116, 117, 118, 122
+rtl/core/reference_builder.sv                   260/  278   93.5%  missed 259, 260, 261, 262, 264, 304, 310, 311, 312, 315, 320, 322 ...
+rtl/core/wfs_regs.sv                            314/  335   93.7%  missed 271, 384, 558, 559, 560, 561, 562, 569, 570, 571, 572, 589 ...
+rtl/regbus/regbus_ethernet_pulse.sv              16/   17   94.1%  missed 36
+rtl/regbus/regbus_receive.sv                     83/   88   94.3%  missed 203, 208, 215, 216, 217
+rtl/receiver/rx_control_sync.sv                  35/   37   94.6%  missed 59, 60
+rtl/receiver/rx_delay_step.sv                    35/   37   94.6%  missed 62, 63
+rtl/receiver/rx_framer.sv                       145/  153   94.8%  missed 105, 106, 149, 150, 151, 152, 196, 197
+rtl line coverage 5972/6254 = 95.5% (target 90%) from 33 runs, 95 lines partly reached
+```
