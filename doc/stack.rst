@@ -349,7 +349,7 @@ Buffer                 Size                         Memory                Need
 =====================  ===========================  ====================  ======================================
 echo, request buffers  2 x 512 words of 32 bits     2 DP16KD              an echo request of 1,480 bytes
 response buffer        512 words of 32 bits         1 DP16KD              368 words
-record buffer          256 + 2 x 128 words of 32    1 DP16KD              171 words and 2 x 122 words
+record buffer          256 + 2 x 128 words of 32    1 DP16KD              171 words and 2 x 123 words
                        bits
 telemetry FIFO         2 x 256 words of 32 bits     1 DP16KD, two clocks  2 x 171 words
 slopes                 2 x 128 words of 32 bits     1 DP16KD              2 x 112 pairs

@@ -545,7 +545,17 @@ and a name that matches nothing fails the run. Coverage below 90% fails
 Results
 =======
 
-The figures below come from ``make sim-full`` at commit ``f9dc3e3`` (run as
+The figures below come from ``make sim-full`` at commit ``8f63fda`` (23
+December 2026, 42 min 32 s with the build, beside six place and route runs,
+``make sim-plants`` and ``make sim-coverage``), which passed 33 of 33;
+``make sim-plants`` at the same commit caught 31 of 31 and ``make
+sim-coverage`` passed 33 of 33. The readout payload then had its frame number
+(492 bytes), and every readout line was compared with its frame's packet
+number. The run at ``07bc6f7`` gave the same figures. The runs before the
+frame number gave the same figures but for the readout rates (110.1, 108.2 and
+108.9 MB/s) and the telemetry spacing (361 to 365 us and 496 to 502 us).
+
+Earlier figures came from ``make sim-full`` at commit ``f9dc3e3`` (run as
 ``tb/top/run.py --full --jobs 3`` beside ``--plants --jobs 2``, 22 December
 2026, 06:30 to 07:22 UTC, on a machine shared with eight place and route
 runs). All 33 scenarios passed, in 51 min 41 s after the build,
@@ -571,13 +581,14 @@ capture FIFO, true fill                     4 of 512 entries over 582 frames, 7 
                                             in ``i_capture``                        ``i_capture``
 refresh overhead                            1.09% of 211.3 ms of write stream,      ``z_capture_582``
                                             27,936 refreshes
-readout rate, UDP payload                   110.1 MB/s, frames 0, 291 and 581       ``z_capture_582``
-readout rate beside telemetry               108.2 and 108.9 MB/s                    ``l_telemetry_readout``
+readout rate, UDP payload                   110.2 MB/s, frames 0, 291 and 581       ``z_capture_582``
+readout rate beside telemetry               108.3 and 109.0 MB/s                    ``l_telemetry_readout``
 telemetry while a readout runs              5 frame packets inside 2 readouts,      ``l_telemetry_readout``
                                             each with its datagram, TLM_DROPPED 0
-telemetry datagram spacing                  361 to 365 us at minimum blanking,      ``l_telemetry_readout``
-                                            496 to 502 us at 2,000 frames/s (2,000
-                                            datagrams a second)
+telemetry datagram spacing                  359 to 368 us at minimum blanking,      ``l_telemetry_readout``
+                                            497 to 500 us at 2,000 frames/s, one
+                                            gap of 1,000 us where telemetry is
+                                            off for a frame
 register round trip at the pins             2.099 us (one access) to 75.772 us      ``l_telemetry_readout``
                                             (the longest packet of the setup)
 ==========================================  ======================================  ==========================

@@ -261,7 +261,7 @@ registers, which removed it.
 | Paths between units | at most 3 levels (`make crossings`) | not met: at `8f63fda` 76 of 324 pairs above 3, deepest 8 levels; 79 to 80 pairs above 3, deepest 9.00, at `07bc6f7` and the netlists from `d39f630` to `6245344`, 77 to 91 before | `make crossings` after `make pnr-seeds`, `runs/pnr/integration.md`; `runs/timing/crossings.md` for `1c76843` to `255d45c` |
 | Capture at minimum blanking | the camera's rate | 317.3 MB/s over 582 frames, worst FIFO fill 4 of 512 (7 in `i_capture`), refresh overhead 1.09% | `make sim-full` at `8f63fda` and `07bc6f7`, and before them at `f9dc3e3`, `f61f923` and `4938b13` (the same figures), `z_capture_582` |
 | Readout rate | what telemetry leaves | 110.2 MB/s of UDP payload (492-byte payloads with the frame number, 110.1 MB/s with 488 bytes before `07bc6f7`), 108.3 to 109.0 MB/s beside telemetry | `make sim-full` at `8f63fda`, `z_capture_582` and `l_telemetry_readout` |
-| Telemetry | one datagram per frame at 2,000 frames/s, none dropped during a readout | every frame packet compared with the model, 5 frames inside 2 readouts, none without a datagram, spacing 497 to 500 us at 2,000 frames/s | `make sim-full` at `8f63fda`, and before it at `f9dc3e3` and `4938b13`, `l_telemetry_readout` |
+| Telemetry | one datagram per frame at 2,000 frames/s, none dropped during a readout | every frame packet compared with the model, 5 frames inside 2 readouts, none without a datagram, spacing 497 to 500 us at 2,000 frames/s (and one gap of 1,000 us where the scenario turns telemetry off for a frame) | `make sim-full` at `8f63fda`, and before it at `f9dc3e3` and `4938b13`, `l_telemetry_readout` |
 | Register round trip at the pins | none set | 1.627 us the shortest round trip of any scenario, 75.772 us the longest setup packet (2.099 us for one access at `f9dc3e3`) | `make sim-full` at `8f63fda` and `f61f923`, every scenario |
 | Register protocol models | no error, no deadlock | 725,898 and 1,935,836 states, 54 s and 65 s | `make model`, 2026-12-21, `runs/murphi` |
 | Model tests | every rule of the specification | 432 pass | `make test-model` in the CI runs at `07bc6f7` and `04e1c07` (426 before the frame number) |
