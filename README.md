@@ -265,7 +265,7 @@ registers, which removed it.
 | Register round trip at the pins | none set | 1.627 us the shortest round trip of any scenario, 75.772 us the longest setup packet (2.099 us for one access at `f9dc3e3`) | `make sim-full` at `8f63fda` and `f61f923`, every scenario |
 | Register protocol models | no error, no deadlock | 725,898 and 1,935,836 states, 54 s and 65 s | `make model`, 2026-12-21, `runs/murphi` |
 | Model tests | every rule of the specification | 432 pass | `make test-model` in the CI runs at `07bc6f7` and `04e1c07` (426 before the frame number) |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 8 of 8 steps passed in 1,197 s (20.0 min) at `04e1c07` (the code of `8f63fda`) beside `make sim-coverage` (test-units 336 s, sim-ci 607 s, synth 476 s beside them, plant-check 208 s, 6 of 6 plants caught, latency 11,966.879 ns maximum and 4.238 ns spread over 73 frames); at `8f63fda` 7 of 8 in 1,251 s, test-units failed: the reference builder's core bench stopped on the fit's new assertion before its first reset (fixed in `04e1c07`); 8 of 8 in 1,531 s (25.5 min, above the aim) at `07bc6f7` beside eight place and route runs, `make sim-full` and the capture unit's plant list (test-units 481 s, sim-ci 755 s, synth 705 s beside them, plant-check 257 s); 8 of 8 steps passed in 1,356 s (22.6 min) at `91aec6a` with nothing else running (test-units 408 s, sim-ci 662 s, synth 546 s beside them, plant-check 237 s, 6 of 6 plants caught); 8 of 8 in 1,488 s (24.8 min, above the aim) at `0e91439` (the code of `6245344`) beside a full-length simulation of six scenarios at a time and the planted-fault simulations (test-units 415 s, sim-ci 744 s, synth 578 s beside them, plant-check 274 s, 6 of 6 plants caught, latency 11,966.879 ns maximum and 4.238 ns spread over 73 frames); at `6ce3655` 7 of 8 in 1,507 s, the docs step failed on a table cell of the stack document (fixed in `0e91439`); 8 of 8 in 1,380 s at `0773817` beside eight place and route runs; 8 of 8 steps passed in 1,230 s (20.5 min) at `92aae5e` (the code of `a1a5fd9`) beside four place and route runs (test-units 337 s, sim-ci 632 s, synth 462 s beside them, plant-check 216 s); 8 of 8 in 1,240 s (20.7 min) at `ed2422d` (the code of `a7bfe6a`) beside eight place and route runs (test-units 341 s, sim-ci 633 s, synth 459 s beside them, plant-check 223 s, 6 of 6 plants caught, latency 11,966.879 ns maximum and 4.238 ns spread over 73 frames); 8 of 8 in 1,215 s (20.3 min) at `6861382` beside four place and route runs (test-units 356 s, sim-ci 597 s, synth 511 s beside them, plant-check 221 s); 8 of 8 in 1,455 s (24.3 min, above the aim) at `ef650dd` (the code of the head) on this session's machine with nothing else running: test-units 421 s, sim-ci 764 s, synth 578 s beside them, plant-check 216 s; the same machine took 1,163 s (19.4 min) at `38aad8c` beside four place and route runs: test-units 315 s, sim-ci 579 s, synth 415 s beside them, plant-check 226 s; 8 of 8 in 1,154 s at `7155807` and 1,315 s at `f61f923`; at `255d45c` 7 of 8, plant-check failed on a planted row whose anchor line the fit's change had rewritten (fixed in `6f9df4c`). 8 of 8 steps passed in 560 s (9.3 min) at `77b1113` beside four place and route runs and two simulations: test-units 162 s, sim-ci 278 s, synth 229 s beside them, plant-check 97 s. 8 of 8 in 1,093 s (18.2 min) at `f9dc3e3` on a machine shared with eight place and route runs and two simulations (load about 15 on 15 cores): test-units 345 s, sim-ci 527 s, synth 465 s beside them, plant-check 189 s. At `2663c7e` 1,585 s and at `98780df` 2,575 s before the unit benches, scenarios and plants ran side by side | `.ci/run`, 2026-12-22 and 2026-12-23 |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 8 of 8 steps passed in 1,204 s (20.1 min) at `e658f2b` (the code of `04e1c07`) with nothing else running (test-units 371 s, sim-ci 595 s, synth 521 s beside them, plant-check 194 s, 6 of 6 plants caught); 8 of 8 in 1,197 s (20.0 min) at `04e1c07` (the code of `8f63fda`) beside `make sim-coverage` (test-units 336 s, sim-ci 607 s, synth 476 s beside them, plant-check 208 s, 6 of 6 plants caught, latency 11,966.879 ns maximum and 4.238 ns spread over 73 frames); at `8f63fda` 7 of 8 in 1,251 s, test-units failed: the reference builder's core bench stopped on the fit's new assertion before its first reset (fixed in `04e1c07`); 8 of 8 in 1,531 s (25.5 min, above the aim) at `07bc6f7` beside eight place and route runs, `make sim-full` and the capture unit's plant list (test-units 481 s, sim-ci 755 s, synth 705 s beside them, plant-check 257 s); 8 of 8 steps passed in 1,356 s (22.6 min) at `91aec6a` with nothing else running (test-units 408 s, sim-ci 662 s, synth 546 s beside them, plant-check 237 s, 6 of 6 plants caught); 8 of 8 in 1,488 s (24.8 min, above the aim) at `0e91439` (the code of `6245344`) beside a full-length simulation of six scenarios at a time and the planted-fault simulations (test-units 415 s, sim-ci 744 s, synth 578 s beside them, plant-check 274 s, 6 of 6 plants caught, latency 11,966.879 ns maximum and 4.238 ns spread over 73 frames); at `6ce3655` 7 of 8 in 1,507 s, the docs step failed on a table cell of the stack document (fixed in `0e91439`); 8 of 8 in 1,380 s at `0773817` beside eight place and route runs; 8 of 8 steps passed in 1,230 s (20.5 min) at `92aae5e` (the code of `a1a5fd9`) beside four place and route runs (test-units 337 s, sim-ci 632 s, synth 462 s beside them, plant-check 216 s); 8 of 8 in 1,240 s (20.7 min) at `ed2422d` (the code of `a7bfe6a`) beside eight place and route runs (test-units 341 s, sim-ci 633 s, synth 459 s beside them, plant-check 223 s, 6 of 6 plants caught, latency 11,966.879 ns maximum and 4.238 ns spread over 73 frames); 8 of 8 in 1,215 s (20.3 min) at `6861382` beside four place and route runs (test-units 356 s, sim-ci 597 s, synth 511 s beside them, plant-check 221 s); 8 of 8 in 1,455 s (24.3 min, above the aim) at `ef650dd` (the code of the head) on this session's machine with nothing else running: test-units 421 s, sim-ci 764 s, synth 578 s beside them, plant-check 216 s; the same machine took 1,163 s (19.4 min) at `38aad8c` beside four place and route runs: test-units 315 s, sim-ci 579 s, synth 415 s beside them, plant-check 226 s; 8 of 8 in 1,154 s at `7155807` and 1,315 s at `f61f923`; at `255d45c` 7 of 8, plant-check failed on a planted row whose anchor line the fit's change had rewritten (fixed in `6f9df4c`). 8 of 8 steps passed in 560 s (9.3 min) at `77b1113` beside four place and route runs and two simulations: test-units 162 s, sim-ci 278 s, synth 229 s beside them, plant-check 97 s. 8 of 8 in 1,093 s (18.2 min) at `f9dc3e3` on a machine shared with eight place and route runs and two simulations (load about 15 on 15 cores): test-units 345 s, sim-ci 527 s, synth 465 s beside them, plant-check 189 s. At `2663c7e` 1,585 s and at `98780df` 2,575 s before the unit benches, scenarios and plants ran side by side | `.ci/run`, 2026-12-22 and 2026-12-23 |
 | Planted faults | every one caught | 6 of 6 in CI at `04e1c07`, `07bc6f7`, `0e91439`, `38aad8c`, `77b1113` and `f9dc3e3`; 31 of 31 in `make sim-plants` | the CI runs; `make sim-plants` at `8f63fda` (1,319 s), `0e91439` (2,073 s), `f61f923`, `77b1113`, `f9dc3e3`, `a5db53e` and `98780df` |
 | Slope noise, 1,000 e- a pixel, 10 e- read | none set | 0.126 px RMS | `runs/slope_noise` |
 
