@@ -69,7 +69,7 @@ Clocks
      - MAC transmit side and its receive calibration, stack, register protocol, readout FIFO read side, TXC, TX_CTL and TXD ODDRX1F
    * - RGMII receive
      - ``eth_rxc``
-     - 125 MHz
+     - 125 MHz, timed at 138.89 MHz (7.2 ns, the minimum period of RGMII version 2.0)
      - free, the PHY's
      - PHY RXC on G2
      - global
@@ -262,8 +262,9 @@ they give one.
   The count changes at most once per source cycle, so bits that arrive within
   that time are sampled at the old or the new value and never at a code two
   steps away. This bound is 8.33 ns between the pixel and processing clocks,
-  7.5 ns for every pointer of the SDRAM clock, 8 ns between the two RGMII
-  clocks and between the processing and RGMII transmit clocks.
+  7.5 ns for every pointer of the SDRAM clock, 7.2 ns between the two RGMII
+  clocks (the receive clock's minimum period) and 8 ns between the processing
+  and RGMII transmit clocks.
 * A held word must arrive within two destination periods: 25 ns into the
   pixel clock, 16.67 ns into the processing clock, 16 ns into the RGMII
   transmit clock and 15 ns into the SDRAM clock. The receiver takes the word
@@ -442,13 +443,13 @@ took 40 s for the four seeds.
      - 2.18
      - 2.02
    * - receive FIFO length write pointer
-     - 8 ns delay
+     - 7.2 ns delay
      - 1.41
      - 1.14
      - 1.39
      - 1.14
    * - receive FIFO byte and length read pointers
-     - 8 ns delay
+     - 7.2 ns delay
      - 1.36
      - 1.42
      - 1.34
@@ -460,7 +461,7 @@ took 40 s for the four seeds.
      - 4.89
      - 5.13
    * - receive event counts
-     - 8 ns delay
+     - 7.2 ns delay
      - 1.34
      - 1.42
      - 1.38
@@ -880,14 +881,14 @@ Crossing table
      - ``eth_rx_fifo.sv``
      - ``eth_bit_sync.sv``
      - Gray pointer
-     - 8 ns delay
+     - 7.2 ns delay
    * - receive FIFO byte and length read pointers
      - RGMII transmit
      - RGMII receive
      - ``eth_rx_fifo.sv``
      - ``eth_bit_sync.sv``
      - Gray pointer
-     - 8 ns delay
+     - 7.2 ns delay
    * - receive FIFO bytes
      - RGMII receive
      - RGMII transmit
@@ -908,7 +909,7 @@ Crossing table
      - ``eth_mac.sv``
      - ``eth_bit_sync.sv``
      - Gray pointer
-     - 8 ns delay
+     - 7.2 ns delay
    * - receive gate, pairing and drop counting
      - RGMII transmit
      - RGMII receive

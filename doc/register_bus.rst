@@ -64,9 +64,10 @@ Receive FIFO
 The receive FIFO holds whole datagrams. Every word is written to one DP16KD
 (512 words), and the list entry of a datagram keeps its first word, its
 length, its start in the store and its source MAC, IP address and port. A
-datagram is taken from the stack only if the store has room for a largest
-one (368 words) and the list has a free entry, so ``request_ready`` is low
-only between datagrams and the stack can drop a datagram at its first word.
+datagram is taken from the stack only if the store has room for the whole
+datagram, by the length that the stack gives with it, and the list has a free
+entry, so ``request_ready`` is low only between datagrams and the stack can
+drop a datagram at its first word.
 Once the first word is taken, ``request_ready`` stays high until the last.
 The room check is registered and cleared by every word taken, so
 ``request_ready`` is low for at least one cycle after each datagram.
@@ -80,14 +81,19 @@ four cycles after every word taken. Only a datagram being written can take
 space, and every other change frees it.
 
 The store counts as occupied from the oldest packet still in the header or
-execute stage to the write pointer. A new datagram is therefore taken while
-at most 144 words are occupied. With the host's one numbered packet in flight,
-this leaves room beside a largest packet for its retries up to 144 words,
-status requests and re-send requests, which are the datagrams the header stage
-must see while a packet executes. A retry of a largest packet that arrives
-while its first copy executes is refused by ``request_ready``, which is
-harmless, because the next retry gets the kept response. Sixteen list entries
-fill one LUT RAM row and cover nine status requests in 144 words.
+execute stage to the write pointer. A new datagram is taken while the occupied
+words and its own add up to at most 511, so the occupied count never reaches
+512, which the 9-bit pointers would read as empty. A datagram that fails the
+length check below needs no room. The length is registered with the two
+distances, so ``request_ready`` rises no earlier than the third cycle after a
+datagram is offered, and the stack holds the datagram and its length unchanged
+from its offer until its last word is taken. Datagrams behind a long packet in
+execution are therefore taken as long as they fit beside it: a status request
+(16 words) fits beside any packet of up to 368 words, and a re-send request or
+a retry of up to 143 words beside a largest packet. A retry of a long packet
+that does not fit while its first copy executes waits in the stack, which is
+harmless, because it is then answered with the kept response. Sixteen list
+entries fill one LUT RAM row.
 
 A datagram whose length is not a multiple of four bytes, is 0 or exceeds
 1,472 bytes is read from the stream and discarded, and the dropped counter of
@@ -367,7 +373,8 @@ registered decision of the header stage, its copy of the bypassed state, the
 reset stall, the build buffer stall, the busy flag of the execute stage and the
 registered address decode of the bus master. When the first word of a datagram
 is taken, it measures the room in the store again from the live pointers and
-fails if fewer than 368 words or no list entry are free.
+fails if the occupied words and the datagram's own exceed 511 or no list
+entry is free.
 
 The same target first runs a four-state simulation under Icarus
 (``tb_regbus_reset.sv``), which fails if a control output of the unit is

@@ -473,7 +473,8 @@ camera edge     280 MHz    PLL_UL from XCLK on its dedicated input        IDDR71
 processing      120 MHz    CLKDIVF /2 of the command edge clock, bank 2   lanes to command link, register slaves
 command edge    240 MHz    PLL_UR from the oscillator                     ODDRX2F
 RGMII transmit  125 MHz    PLL_LL from the oscillator                     MAC transmit, stack, register protocol, senders
-RGMII receive   125 MHz    PHY RXC on a primary clock pin of bank 6       MAC receive
+RGMII receive   125 MHz    PHY RXC on a primary clock pin of bank 6,      MAC receive
+                           timed at 138.89 MHz (7.2 ns minimum period)
 SDRAM           133.3 MHz  PLL_LR from the oscillator, CLKOS 0.75 ns      SDRAM controller, read calibration, capture, readout
                            behind for the forwarded clock
 oscillator      25 MHz     board oscillator on the PLL_LL input, assumed  reset control

@@ -142,7 +142,9 @@ datagram has been passed on. Register datagrams therefore never hold an echo
 request back.
 
 The request stream gives ``request_bytes`` (0 to 1,472) and the source MAC
-address, IP address and UDP port of the datagram with every word of it. A
+address, IP address and UDP port of the datagram with every word of it,
+unchanged from the cycle in which its first word is offered until its last
+word is taken, which the register protocol's room check relies on. A
 datagram without payload goes on as one zero word with ``request_bytes`` 0,
 which the register protocol drops and counts as a bad header. The stream holds
 its words while ``request_ready`` is low, which keeps the request buffer busy,

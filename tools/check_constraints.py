@@ -14,7 +14,7 @@ CLOCKS = {
     ("PORT", "osc_clk"): 25.0,
     ("NET", "clk_osc"): 25.0,
     ("PORT", "cl_xclk"): 80.0,
-    ("PORT", "eth_rxc"): 125.0,
+    ("PORT", "eth_rxc"): 138.889,
     ("NET", "clk_camera_edge"): 280.0,
     ("NET", "clk_pixel"): 80.0,
     ("NET", "clk_command_edge"): 240.0,

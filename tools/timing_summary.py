@@ -15,7 +15,7 @@ TARGETS = {
     "clk_proc": 120.0,
     "clk_command_edge": 240.0,
     "clk_rgmii_tx": 125.0,
-    "eth_rxc": 125.0,
+    "eth_rxc": 138.89,
     "clk_sdram": 133.33,
     "clk_sdram_forward": 133.33,
 }

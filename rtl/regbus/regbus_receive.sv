@@ -120,32 +120,46 @@ module regbus_receive #(
     logic [8:0] write_pointer;
     logic [8:0] in_use_distance;
     logic [8:0] listed_distance;
+    logic [8:0] wanted_words;
+    logic       wanted_seen;
     logic       in_use_seen;
     logic       listed_seen;
     logic       full_seen;
     logic       store_fits;
 
-    // both candidates are measured before the choice, to keep the choice out
-    // of the carry chains
+    // Both candidates and the length of the waiting datagram are registered
+    // before the choice, to keep the choice out of the carry chains. A
+    // datagram that fails the length check is dropped and needs no room.
     always_ff @(posedge clk or posedge rst)
         if (rst) begin
             in_use_distance <= '0;
             listed_distance <= '0;
+            wanted_words    <= '0;
+            wanted_seen     <= 1'b0;
             in_use_seen     <= 1'b0;
             listed_seen     <= 1'b0;
             full_seen       <= 1'b1;
         end else begin
             in_use_distance <= write_pointer - in_use_start;
             listed_distance <= write_pointer - packet_start;
+            wanted_words    <= request_bytes[1:0] == 2'd0 && request_bytes <= 11'(4 * FRAME_WORDS)
+                               ? request_bytes[10:2] : 9'd0;
+            wanted_seen     <= request_valid;
             in_use_seen     <= in_use;
             listed_seen     <= packet_valid;
             full_seen       <= list_full;
         end
 
-    assign store_fits = in_use_seen ? in_use_distance <= 9'(512 - FRAME_WORDS)
-                                    : !listed_seen || listed_distance <= 9'(512 - FRAME_WORDS);
+    // The datagram fits when the occupied words and its own stay below 512,
+    // so the occupied count is never 512, which would read as 0.
+    logic in_use_over;
+    logic listed_over;
 
-    // a datagram is taken only when a whole largest one fits
+    assign in_use_over = {1'b0, in_use_distance} + {1'b0, wanted_words} > 10'd511;
+    assign listed_over = {1'b0, listed_distance} + {1'b0, wanted_words} > 10'd511;
+    assign store_fits  = in_use_seen ? !in_use_over : !listed_seen || !listed_over;
+
+    // a datagram is taken only when it fits whole
     logic        keep_next;
     logic [8:0]  count;
     logic [31:0] first_word;
@@ -163,7 +177,10 @@ module regbus_receive #(
     // the tail, both on a word taken, and room is cleared for four cycles
     // after every word taken, so it never counts space that a datagram just
     // written occupies. Everything else only frees space, so the older view
-    // is safe.
+    // is safe. The length checked is that of a datagram already offered two
+    // cycles before, and the stack holds a datagram and its length unchanged
+    // from its offer until its last word is taken, so room is never given on
+    // the length of another datagram.
     assign room_next   = !accept && accept_seen == 3'b000 && space_seen;
     assign keep_word   = word_first ? length_good : keep_next;
     assign store_write = taken && keep_word;
@@ -175,7 +192,7 @@ module regbus_receive #(
             space_seen    <= 1'b0;
             accept_seen   <= '0;
         end else begin
-            space_seen    <= store_fits && !full_seen;
+            space_seen    <= store_fits && !full_seen && wanted_seen && request_valid;
             accept_seen   <= {accept_seen[1:0], accept};
             request_ready <= (accept ? !request_last : open) || room_next;
         end

@@ -192,8 +192,12 @@ module regbus_bench (
 
     assign oldest_start = u_regbus.in_use ? u_regbus.in_use_start
                         : u_regbus.packet_valid ? u_regbus.packet_start : u_regbus.u_receive.write_pointer;
+    // a datagram that fails the length check is dropped and needs no room
+    logic [9:0] first_words;
+
+    assign first_words = request_bytes[1:0] == 2'd0 && request_bytes <= 11'(4 * 368) ? 10'(request_bytes[10:2]) : 10'd0;
     assign probe_registered_stale[6] = u_regbus.u_receive.accept && !u_regbus.u_receive.open &&
                                        (u_regbus.u_receive.list_full ||
-                                        u_regbus.u_receive.write_pointer - oldest_start > 9'(512 - 368));
+                                        10'(9'(u_regbus.u_receive.write_pointer - oldest_start)) + first_words > 10'd511);
 endmodule
 /* verilator lint_on UNUSEDSIGNAL */
