@@ -413,11 +413,11 @@ register-bus cases are in ``tests/cases/regbus``.
        to 63 at the slow corner.
      - high
      - Two build parameters give each board its default receive tap and
-       pairing (tap 40 at pairing 0 with the PHY delay on, tap 106 at pairing
+       pairing (tap 40 at pairing 0 with the PHY delay on, tap 97 at pairing
        1 with it off), used after configuration and whenever no window is
        found.
      - planted runs ``loopback`` and ``pairing1`` of the RGMII calibration
-       group, which must end with "no window" and tap 106 at pairing 1
+       group, which must end with "no window" and tap 97 at pairing 1
    * - R49
      - Ethernet reset during the test frames with the PHY in loopback
        (register 0 at 0x4140): the kept value is the loopback word or is never

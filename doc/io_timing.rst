@@ -188,8 +188,9 @@ PHY receive delay on
 ~~~~~~~~~~~~~~~~~~~~
 
 The PHY meets TsetupT and TholdT of RGMII version 2.0 with its receive delay
-on. The register samples later than the RXC edge at the pin by the clock's
-insertion delay, which the data does not see.
+on, over the whole clock range of the figure table, so this budget does not
+depend on the period. The register samples later than the RXC edge at the pin
+by the clock's insertion delay, which the data does not see.
 
 =================================================  ==========  ==========  ==========  ==========
 Term (ns)                                          Setup,      Hold,       Setup,      Hold,
@@ -215,30 +216,39 @@ With the PHY's delay off, data and RXC change together within TskewT at the
 PHY. A data delay of about half a bit plus the insertion is needed, and a
 nibble is then taken by the other clock edge, so the MAC must pair the
 falling-edge sample of one cycle with the rising-edge sample of the next
-(pairing 1). The table takes a fixed DELAYF of
-112 taps, 2.8 ns at 25 ps, and the short half bit of a 45% duty cycle.
+(pairing 1). The half bit is the shortest of the figure table, 45% of the
+7.2 ns minimum period (3.24 ns). Only the setup side depends on it, because
+the next bit is launched by the capturing edge itself, so a longer period only
+adds setup margin. The slow corner takes 30 ps taps with 1.0 ns of insertion,
+and the fast corner 20 ps taps with 0.6 ns. The table gives the fixed DELAYF of
+112 taps that was first built and the build default of 97 taps for a board
+whose PHY does not delay RXC.
 
 =================================================  ==========  ==========
 Term (ns)                                          Slow        Fast
 =================================================  ==========  ==========
-half bit at 45% duty cycle                         3.60        3.60
+half bit, 45% of 7.2 ns                            3.24        3.24
 TskewT, both edges, and board mismatch             -1.20       -1.20
 IDDRX1F setup and hold                             -1.04       -1.04
-slack, each side when centred                      0.68        0.68
-data delay of 112 taps (30 ps, 20 ps)              3.36        2.24
-delay that centres the sample, 1.80 + insertion    2.80        2.40
-centring error                                     -0.56       -0.16
+slack, each side when centred                      0.50        0.50
+delay that centres the sample, 1.62 + insertion    2.62        2.22
 drift                                              -0.10       -0.10
-Margin, smaller side                               0.02        0.42
+data delay of 112 taps                             3.36        2.24
+centring error, 112 taps                           -0.74       -0.02
+Margin, smaller side, 112 taps                     **-0.34**   0.38
+data delay of 97 taps                              2.91        1.94
+centring error, 97 taps                            -0.29       -0.28
+Margin, smaller side, 97 taps                      0.11        0.12
 =================================================  ==========  ==========
 
-The margin is positive but rests on the assumed tap and insertion figures, so
-the setting is measured at start-up as well. The passing run reaches tap 127,
-and the calibration takes the centre of the run that it sees (tap 106), which
-leaves 0.53 ns and 0.83 ns at the slow corner with 25 ps taps, and 0.40 ns and
-0.96 ns at the fast corner with 20 ps taps (worked cases of the chapter
-"Start-up measurements"). A board whose PHY offers no loopback keeps the build
-default of tap 106 at pairing 1.
+The 112-tap sample fails setup at the slow corner, and the 97-tap default
+passes at both corners only on assumed tap and insertion figures. The setting
+is therefore measured at start-up. At the minimum period the passing run is
+taps 85 to 124 at the slow corner with 25 ps taps, centre 104, and taps 86 to
+127 at the fast corner with 20 ps taps, cut at the end, centre 106. This
+leaves 0.48 ns and 0.52 ns at the slow corner and 0.40 ns and 0.60 ns at the
+fast corner (worked cases of the chapter "Start-up measurements"). A board
+whose PHY offers no loopback keeps the build default of tap 97 at pairing 1.
 
 RGMII transmit
 --------------
@@ -371,7 +381,7 @@ SDRAM command, address, write data  -0.29 ns        0.60 ns (A)     forwarded cl
                                                                     ``clk_sdram``
 SDRAM read capture                  -0.91 ns        0.40 ns (A)     read calibration at start-up
 RGMII receive, PHY delay on         -0.42 ns        0.47 ns (A)     receive delay calibration at start-up
-RGMII receive, PHY delay off        0.02 ns (A)     0.40 ns (A)     receive delay calibration and nibble
+RGMII receive, PHY delay off        -0.34 ns        0.40 ns (A)     receive delay calibration and nibble
                                                                     pairing at start-up
 RGMII transmit                      -0.20 ns        0.30 ns (A)     TXC from ``clk_rgmii_tx``, PHY transmit
                                                                     delay on

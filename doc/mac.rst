@@ -267,7 +267,7 @@ of one control group, whose tap and pairing are set by the calibration of the
 chapter "Start-up measurements", section "RGMII receive calibration and
 transmit clock", or by the host through RGMII_RX_DELAY. The build default is
 tap 40 at pairing 0, for a PHY with its receive delay on. A board whose PHY
-does not delay RXC builds with tap 106 at pairing 1.
+does not delay RXC builds with tap 97 at pairing 1.
 
 The timing budget of both directions is in *Wavefront sensor image:
 interface*, section "I/O timing", subsections "RGMII receive" and "RGMII
@@ -326,16 +326,16 @@ Clock crossings
 =========================  ==========  =============================================  ===========================================
 Signal                     Direction   Synchronizer                                   Bound on the routed delay
 =========================  ==========  =============================================  ===========================================
-length write pointer       rx to tx    7-bit Gray code, two flops                     under one transmit period, 8 ns
-byte read pointer          tx to rx    13-bit Gray code, two flops                    under one receive period, 8 ns
-length read pointer        tx to rx    7-bit Gray code, two flops                     under one receive period, 8 ns
+length write pointer       rx to tx    7-bit Gray code, two flops                     under the shorter period, 7.2 ns
+byte read pointer          tx to rx    13-bit Gray code, two flops                    under the shorter period, 7.2 ns
+length read pointer        tx to rx    7-bit Gray code, two flops                     under the shorter period, 7.2 ns
 bytes and lengths          rx to tx    RAM, read after the length pointer crossed     under two transmit periods, 16 ns
-receive events             rx to tx    six 4-bit Gray counts, two flops               under one transmit period, 8 ns
+receive events             rx to tx    six 4-bit Gray counts, two flops               under the shorter period, 7.2 ns
 in-band status             rx to tx    4 bits, two flops, two equal samples           none, level
 resets                     both ways   reset synchronizer on each clock               none, level
 read side running          tx to tx    two flops, for the closing byte                none, same clock
 MDIO input                 pin to tx   two flops                                      none, level
-intact test frames, drops  rx to tx    three more 4-bit Gray counts, two flops        under one transmit period, 8 ns
+intact test frames, drops  rx to tx    three more 4-bit Gray counts, two flops        under the shorter period, 7.2 ns
 receive gate, pairing      tx to rx    3 bits, two flops, pairing changed only while  none, level
                                        the receiver is gated
 delay controls             tx to cell  none, the cells take LOADN and MOVE levels     none
@@ -406,8 +406,10 @@ All 18 planted faults were reported, and the bench passed with seeds 1 to 5
 Timing
 ------
 
-The unit runs at 125 MHz on both clocks and is timed alone at 167 MHz, a third
-above, with the calibration engine also timed by itself. The runs below were
+The transmit side runs at 125 MHz and is timed alone at 167 MHz, a third
+above. The receive side is timed on the device at 138.89 MHz, the 7.2 ns
+minimum period of RXC, so its third above is 185 MHz. The calibration engine
+is also timed by itself. The runs below were
 made on 2026-12-24 with the out-of-context rule of the flow, which constrains
 both clocks to the same target::
 
@@ -431,7 +433,8 @@ Module                      Seed  ``clk_tx``       ``clk_rx``
 Seed 1 of the unit misses the target by 0.01 ns on the path that limited it
 before the calibration was added, the byte RAM of the receive FIFO, whose
 output passes one LUT on its way to ``rx_data``. It meets the 166 MHz target of
-the earlier runs.
+the earlier runs. ``clk_rx`` reaches 192.79 and 198.41 MHz in these runs, above
+its 185 MHz.
 
 .. code-block:: text
 

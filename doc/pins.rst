@@ -156,7 +156,7 @@ clk_pixel           80 MHz      CLKDIVF /3.5, bank 7              global        
 clk_command_edge    240 MHz     PLL_UR, ECLKSYNCB of bank 2       bank 2 edge clock  ODDRX2F ECLK, CLKDIVF
 clk_proc            120 MHz     CLKDIVF /2, bank 2                global             core, receiver processing side, ODDRX2F SCLK
 clk_rgmii_tx        125 MHz     PLL_LL CLKOP                      global             TXC, TX_CTL and TXD ODDRX1F
-eth_rxc             125 MHz     PHY, pin G2                       global             RX_CTL and RXD IDDRX1F, receive register
+eth_rxc             125 MHz     PHY, pin G2, timed at 138.89 MHz  global             RX_CTL and RXD IDDRX1F, receive register
 clk_sdram           133.33 MHz  PLL_LR CLKOP                      global             SDRAM I/O registers
 clk_sdram_forward   133.33 MHz  PLL_LR CLKOS, 0.75 ns later       global             sdram_clk ODDRX1F
 ==================  ==========  ================================  =================  ===============================================

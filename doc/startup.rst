@@ -25,7 +25,7 @@ Interface                              As built      After         Change
 SDRAM command, address, write data     -0.29 ns      0.60 ns (A)   forwarded clock 0.75 ns behind ``clk_sdram``
 SDRAM read capture                     -0.91 ns      0.40 ns (A)   read calibration
 RGMII receive, PHY delay on            -0.42 ns      0.47 ns (A)   receive delay calibration
-RGMII receive, PHY delay off           0.02 ns (A)   0.40 ns (A)   receive delay calibration and nibble pairing
+RGMII receive, PHY delay off           -0.34 ns      0.40 ns (A)   receive delay calibration and nibble pairing
 RGMII transmit                         -0.20 ns      0.30 ns (A)   TXC from ``clk_rgmii_tx``, PHY transmit delay on
 camera inputs                          -0.78 ns      0.003 ns (A)  lane eye scan
 command link                           0.21 ns (A)   unchanged     none in the FPGA
@@ -700,7 +700,7 @@ RX_ER from ``rx_rise[k+1]``.
 Two build parameters give each board its default receive setting, which is
 used after configuration and whenever the calibration finds no window. A board
 whose PHY delays RXC uses tap 40 at pairing 0, and a board whose PHY does not
-uses tap 106 at pairing 1. The host therefore reaches the image on either
+uses tap 97 at pairing 1. The host therefore reaches the image on either
 board even when its PHY offers no loopback.
 
 TXC is launched by an ODDRX1F on ``clk_rgmii_tx`` (D0 1, D1 0), the clock and
@@ -863,13 +863,16 @@ Worked cases
   after the edge. A data delay ``x`` passes while 0.52 ns fits on both sides,
   from 0.42 to 1.58 ns, taps 17 to 63 of pairing 0, centre 40 (1.0 ns). The
   margin after a half tap and 0.10 ns of drift is 0.47 ns each side.
-- PHY delay off, slow, 25 ps taps. Bit ``n`` is valid from 0.6 to 3.0 ns after
-  its edge on the short half bit (45% duty cycle) and is taken by the next edge
-  1.0 ns after it reaches the pin. Pairing 1 passes for ``x`` from 2.12 to 3.48
-  ns, taps 85 to 127, cut at the end, and pairing 0 passes nowhere. The centre
-  of the observed run, tap 106 (2.65 ns), leaves 0.53 and 0.83 ns, and "window
-  cut" is set. At the fast corner with 20 ps taps the run is 86 to 127, tap 106
-  (2.12 ns), and the margins are 0.40 and 0.96 ns.
+- PHY delay off, slow, 25 ps taps, RXC at the minimum period of 7.2 ns and
+  45% duty cycle. Bit ``n`` is valid from 0.6 to 2.64 ns after its edge on the
+  short half bit (3.24 ns) and is taken by the next edge 1.0 ns after it
+  reaches the pin. Pairing 1 passes for ``x`` from 2.12 to 3.12 ns, taps 85 to
+  124, and pairing 0 passes nowhere. The centre, tap 104 (2.60 ns), leaves 0.48
+  and 0.52 ns. At the fast corner with 20 ps taps and 0.6 ns of insertion,
+  pairing 1 passes from 1.72 to 2.72 ns, the run is 86 to 127, cut at the end,
+  and tap 106 (2.12 ns) leaves 0.40 and 0.60 ns. A calibration made while RXC
+  runs at 8 ns sees the slow run cut at 127 and takes tap 106 (2.65 ns), which
+  still leaves 0.47 ns on the setup side at 7.2 ns.
 - The PHY offers no loopback. No frame returns, bit 3 is set, and the build
   default stays in use, so the host still reaches the image and can set
   RGMII_RX_DELAY itself.

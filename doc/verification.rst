@@ -1335,7 +1335,7 @@ run (``+iddrx1f_clock_ps=``), and DELAYF takes the tap of the run
 50 ps, so the MAC takes their outputs one clock after they are presented, as
 in the device. The engine's build parameters cut the PHY wait to 2,500
 cycles, the loopback settling to 1,250 cycles and the revert time of a host
-write to 25,000 cycles (200 us). The build default is tap 106 at pairing 1.
+write to 25,000 cycles (200 us). The build default is tap 97 at pairing 1.
 
 With a clock delay ``d``, an insertion ``i``, the line spread ``u`` of 0.3 ns,
 the window ``w`` of 0.52 ns and the short half bit ``h``, a data delay ``x``
@@ -1400,10 +1400,10 @@ table, which the bench checks as ``plant_outcome``.
 =====================================  ================================================  ===========================
 Plant                                  Applied                                           Outcome
 =====================================  ================================================  ===========================
-pairing decoder 1 removed              row 1 of ``tb_rgmii_calibration_plants.csv``,     no window, tap 106 at
+pairing decoder 1 removed              row 1 of ``tb_rgmii_calibration_plants.csv``,     no window, tap 97 at 
                                        pairing 1's RX_DV held at 0 in ``eth_rx_test``,   pairing 1
                                        on a copy of ``rtl/net``, delay off at 0 ps
-loopback never entered                 the model ignores bit 14 (``+plant=loopback``)    bits 2 and 3, tap 106 at
+loopback never entered                 the model ignores bit 14 (``+plant=loopback``)    bits 2 and 3, tap 97 at 
                                                                                          pairing 1
 a frame lost at the centre tap         the model corrupts one test frame at the          the window is one of the
                                        expected centre (``+plant=lost_frame``)           two parts of the run

@@ -9,7 +9,7 @@ module tb_rgmii_calibration;
   localparam int START_CYCLES     = 2500;
   localparam int SETTLE_CYCLES    = 1250;
   localparam int REVERT_CYCLES    = 25_000;
-  localparam int DEFAULT_TAP      = 106;
+  localparam int DEFAULT_TAP      = 97;
   localparam bit DEFAULT_PAIRING  = 1'b1;
   localparam int MIN_RUN          = 24;
   localparam int TEST_FRAMES      = 16;
