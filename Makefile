@@ -71,7 +71,8 @@ include model/murphi/model.mk
 
 ci: lint docs test-model test-host test-units crossing-check-test sim-ci synth pack plant-check
 
-release: pnr-seeds crossing-check bitstream sim-full
+# every release bar, from one clean checkout; make -k release runs the rest when one fails
+release: pnr-seeds crossing-check bitstream sim-full sim-coverage sim-gates sim-gates-plant memory-check sim-fourstate
 
 # utilization per unit against the requirements' estimates, from a synthesis that keeps the unit boundaries
 utilization: $(TOP_BUILD)/sources.f flow/units.ys

@@ -60,7 +60,7 @@ Full-size runs are outside CI:
 | `make sim-fourstate` | a four-state (Icarus) run of `wfs_top` that checks the control pins after reset |
 | `make test-host-full` | the host package's tests with the slow ones |
 | `make model` | the Murphi models of the register protocol (needs `rumur`) |
-| `make release` | `pnr-seeds`, `crossing-check`, `bitstream` and `sim-full` |
+| `make release` | every release bar: `pnr-seeds`, `crossing-check`, `bitstream`, `sim-full`, `sim-coverage`, `sim-gates` with `sim-gates-plant` and `memory-check`, and `sim-fourstate` |
 
 `build/` holds every product and is not committed. The host package installs
 with `pip install ./host` or runs from `host/` on `PYTHONPATH`; its command is
