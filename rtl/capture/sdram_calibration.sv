@@ -125,11 +125,22 @@ module sdram_calibration (
 
     assign entry = trackers[entry_index];
 
+    // the lane's three flags by a case, because an index of lane * 3 maps to a multiplier block
+    logic [2:0] lane_failed;
+
+    always_comb
+        case (entry_lane)
+            2'd0:    lane_failed = failed[2:0];
+            2'd1:    lane_failed = failed[5:3];
+            2'd2:    lane_failed = failed[8:6];
+            default: lane_failed = failed[11:9];
+        endcase
+
     always_ff @(posedge clk) begin
         read_valid_entry <= state == CAL_JUDGE;
         read_index       <= entry_index;
         read_entry       <= tap == 7'd0 && !flush ? '0 : entry;
-        read_passed      <= !failed[4'(entry_lane) * 4'd3 + 4'(entry_point)] && !flush;
+        read_passed      <= !lane_failed[entry_point] && !flush;
         read_longer      <= tap != 7'd0 && entry.run_length > entry.best_length;
         read_length_next <= entry.run_length + 8'd1;
         read_tap         <= tap;
