@@ -603,13 +603,16 @@ Ethernet or processing domain between packets is requested by an ID 0 packet
 that writes RESET_REQUEST, whose response is not part of the case. A packet
 delivered during a pulse is sent right behind the packet that arms the pulse,
 so it waits in the header stage and reaches the crossing as the pulse is
-issued. ``processing_reset_mid_access`` needs a processing reset while a
+issued. Any other packet delivered during one in execution is sent right
+behind it, or, where the scenario gives ``during_delay_us``, that many
+microseconds after its last byte (10 us in ``r_status_behind_long_packet``).
+``processing_reset_mid_access`` needs a processing reset while a
 given access is on the crossing, which only an unlocked PLL gives, and the
 pins cannot unlock PLL_UR alone, so that case does not run at the top level.
 The cases with an Ethernet reset, which costs 10 ms of PHY reset each, the
 cases of ``id_wrap`` (65,535 packets) and the longer ones run in ``sim-full``
-only, and CI runs ``next_during_execution``, ``reset_processing_by_register``
-and ``retry_replayed``.
+only, and CI runs ``next_during_execution``, ``reset_processing_by_register``,
+``retry_replayed`` and ``status_behind_long_packet``.
 
 Running
 =======

@@ -545,6 +545,7 @@ class CaseRun:
         self.sent = {}
         self.pending = []
         self.outputs = []
+        self.answers = {}
         self.steps = []
         self.pulse_window = False
 
@@ -559,8 +560,14 @@ class CaseRun:
         if parse_packet_header(words[0]).packet_type == CONTROL:
             self.pending.append(words)
         answer = self.target.receive(datagram)
-        if answer is not None:
+        if answer is None:
+            return
+        executing = self.answers.get(detail.removeprefix("during ")) if detail.startswith("during ") else None
+        if parse_packet_header(words[0]).packet_type == STATUS and any(out is executing for out in self.outputs):
+            self.outputs.insert(next(i for i, out in enumerate(self.outputs) if out is executing), answer)
+        else:
             self.outputs.append(answer)
+        self.answers[name] = answer
 
     def _request_for(self, packet_id):
         for index, words in enumerate(self.pending):

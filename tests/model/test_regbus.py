@@ -256,7 +256,7 @@ def test_sensor_is_the_register_file():
 
 # case files
 def test_every_case_file_is_listed():
-    assert len(CASES) == 16
+    assert len(CASES) == 17
 
 
 @pytest.mark.parametrize("path", CASES, ids=[path.stem for path in CASES])

@@ -1229,6 +1229,9 @@ class RegbusRun(Run):
         check = None
         lines = self.net.power_up()
         quiet_us = self.definition.get("quiet_us", 30)
+        during_delay_us = self.definition.get("during_delay_us")
+        sent = {}
+        delayed = set()
         pending = []
         pulse_announced = False
         for step in steps:
@@ -1236,6 +1239,18 @@ class RegbusRun(Run):
                 frame = self.net.request_frame(regbus.from_bytes(step.datagram))
                 self.net.stack.receive(frame)
                 line = f"  send {hexed(wire(frame))} label {step.name} {step.detail or ''}".rstrip()
+                detail = step.detail or ""
+                executing = detail.removeprefix("during ") if detail.startswith("during ") else None
+                if during_delay_us is not None and executing in sent and executing not in delayed:
+                    # A wait runs from the moment the host queues the packet's frame, so it
+                    # covers that frame on the wire as well as the delay after its last byte.
+                    if lines[-1] != sent[executing][1]:
+                        raise SystemExit(f"{self.definition['name']}: during_delay_us needs {step.name} "
+                                         f"to follow {executing} directly")
+                    lines.append(f"  wait {(len(wire(sent[executing][0])) + 8) * BYTE_US + during_delay_us:.3f}")
+                    delayed.add(executing)
+                sent[step.name] = (frame, line)
+                delayed.discard(step.name)
                 if step.detail == "during pulse":
                     check = self.definition.get("check")
                     # sent behind the packet that arms the pulse, it waits in the header stage

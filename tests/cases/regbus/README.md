@@ -52,6 +52,7 @@ A value list `V*K` stands for K words of value V. REG is a register name from th
 | `retry_replayed.txt` | a retry gets the kept response and is not executed again | planted fault in the message model |
 | `retry_during_execution.txt` | a retry that arrives while its first copy executes waits and is replayed | pipeline model cover |
 | `next_during_execution.txt` | the next ID is executed and an older one dropped while a packet executes | planted fault in the pipeline model (no bypass) |
+| `status_behind_long_packet.txt` | a status request behind a packet of 260 words in execution is answered ahead of that packet's response, with the packet counted as executed | a case at the pins, whose status reply left only after the long packet's response |
 | `id0_back_to_back.txt` | two ID 0 packets back to back each get their own response | planted fault in the pipeline model (execute beside commit) |
 | `retry_after_ethernet_reset.txt` | after a reset no numbered packet executes before a status request is answered | planted fault in the message model |
 | `stale_status_after_reset.txt` | why the host waits a second quiet time after the status reply | counterexample of the message model |
