@@ -56,11 +56,11 @@ A frame is good when all of these hold:
   carrying its own frame number.
 
 The first three are known at ``frame_last``. The integrators judge the last two
-when the frame end record leaves their pipeline, and a good frame then restarts
-the camera watchdog and increments CAM_FRAMES. This happens 9 cycles after the
-frame end record is taken. Only the start of a loss spoils a frame in progress,
-so a frame that starts while the watchdog has expired is judged normally and
-can end the loss.
+when the frame end record leaves their pipeline, 9 cycles after it is taken. A
+frame whose frame end record leaves the pipeline is complete. Every complete
+frame, good or not, restarts the camera watchdog, and a good frame also
+increments CAM_FRAMES. Only the start of a loss spoils a frame in progress, so
+a frame that starts while the watchdog has expired is judged normally.
 
 Last-word event
 ~~~~~~~~~~~~~~~
@@ -124,14 +124,16 @@ flip-flops each. The lock passes one more register after its synchronizer, so
 that the synchronizer may sit by the PLL and the register by frame control
 (the worst processing path of ``255d45c`` seed 1 ran from the synchronizer's
 output, placed apart, into the loss logic). The lock synchronizer resets to locked and the activity
-monitor to active, so a processing reset alone never reports a loss.
+monitor to active. The watchdog restarts with the reset, so a reset that cuts a
+frame reports a loss when the next frame ends more than WATCHDOG after the
+reset.
 
 ========================  ==================================================  ==========================================
 Condition                 Detection                                           ``camera_lost`` rises
 ========================  ==================================================  ==========================================
 camera PLL unlocked       ``cam_pll_lock`` low                                4 cycles after the input falls
 no pixel clock            no edge of ``pixel_toggle`` for 1,200 cycles        1,203 cycles after the last edge is seen
-watchdog expired          no good frame for WATCHDOG microseconds             ``120 x WATCHDOG + 3`` cycles after the good frame
+watchdog expired          no complete frame for WATCHDOG microseconds         ``120 x WATCHDOG + 3`` cycles after the complete frame
 ========================  ==================================================  ==========================================
 
 The microsecond tick of the watchdog is divided from ``clk_proc`` by 120 and
@@ -142,13 +144,13 @@ reaches units all over the device.
 
 In the cycle after ``camera_lost`` rises the loop opens, ``loop_open`` goes
 high and STATUS_STICKY bit 1 is set if the loop was closed. With the default
-WATCHDOG of 625 the loop opens 75,004 cycles (625.03 us) after the last good
-frame is judged, which for a frame in time is at most 1,278 cycles after its
-last pixel. Loss to open loop therefore stays under 636 us, well inside two
+WATCHDOG of 625 the loop opens 75,004 cycles (625.03 us) after the last
+complete frame is judged, which for a frame in time is at most 1,278 cycles
+after its last pixel. Loss to open loop therefore stays under 636 us, well inside two
 frame times.
 
-``camera_lost`` falls when no condition holds: 2 cycles after the good frame
-that restarts an expired watchdog, or within 4 cycles of the lock or the pixel
+``camera_lost`` falls when no condition holds: 2 cycles after the complete
+frame that restarts an expired watchdog, or within 4 cycles of the lock or the pixel
 clock returning if the watchdog has not expired (5 cycles for the pixel clock). The loop stays open until the
 host closes it, and a close is refused while the camera is lost.
 
@@ -400,7 +402,7 @@ Requests that meet
 ======================================================  =========================================================
 Requests                                                Outcome
 ======================================================  =========================================================
-close and open in one LOOP_CONTROL write                open
+close and open in one LOOP_CONTROL write                open, never refused, also while the camera is lost
 close and integrator reset in one write                 both, the loop closes with every state at 0
 camera loss in the answer cycle of a close              the loop stays open
 integrator reset during an update                       the update is dropped, every state is 0

@@ -137,22 +137,22 @@ register-bus cases are in ``tests/cases/regbus``.
      - high
      - The target stays unsynchronized after a reset until it answers a
        status request.
-     - Murphi message model (planted fault); case
-       ``retry_after_ethernet_reset``, not run
+     - Murphi message model (planted fault); scenario
+       ``r_retry_after_ethernet_reset`` in ``make sim-full``
    * - R16
      - A repeated status request still in flight resynchronizes a target
        reset later, and an old retry runs twice.
      - high
      - The host waits a second quiet time after the status reply.
-     - Murphi message model (planted fault); case
-       ``stale_status_after_reset``, not run
+     - Murphi message model (planted fault); scenario
+       ``r_stale_status_after_reset`` in ``make sim-full``
    * - R17
      - The header stage reads only committed state and drops the next ID
        while the previous packet commits.
      - medium
      - Bypass from the execute and commit stages.
-     - Murphi pipeline model (planted fault); case
-       ``next_during_execution``, not run
+     - Murphi pipeline model (planted fault); scenario
+       ``r_next_during_execution``
    * - R18
      - A complete frame spoiled by a table write opened the loop at the
        default watchdog time, because only good frames restarted it.

@@ -16,7 +16,9 @@ registers give an error response. W1 bits act when written with 1 and read as
 register written beyond its range, WATCHDOG written with 0, an idle-buffer
 write while its swap is pending, a close while the camera is lost, and the
 other refusals listed with each group) gives an error response and sets the
-refused-write flag. A data port wraps to address 0 after its last address.
+refused-write flag. CAL_ADDR, REF_ADDR, REC_ADDR and WATCHDOG check their field
+and ignore the bits above it, while CAP_FRAMES and CAP_READ_FRAME check the
+whole word. A data port wraps to address 0 after its last address.
 
 Identity
 --------
@@ -83,6 +85,8 @@ Address  Name      Type  Contents
 0x0300   CAL_ADDR  RW    pixel index 0 to 57,599, incremented by every CAL_DATA write
 0x0301   CAL_DATA  W     18-bit table word
 =======  ========  ====  ============================================================
+
+The table comes up at offset 0 and gain 1.0 (0x00100 in every word).
 
 Reference
 ---------
@@ -215,7 +219,7 @@ Address  Name               Type  Contents
 0x0B16   NET_ARP_REPLIES    R     ARP replies sent
 0x0B17   NET_ICMP_REPLIES   R     ICMP echo replies sent
 0x0B18   TLM_SENT           R     telemetry datagrams sent
-0x0B19   TLM_DROPPED        R     telemetry datagrams dropped for lack of FIFO room, behind one still being completed, or during an RGMII calibration
+0x0B19   TLM_DROPPED        R     telemetry datagrams dropped for lack of FIFO room, behind one still being completed, or during the sweep of an RGMII calibration
 0x0B1A   READOUT_SENT       R     readout datagrams sent
 0x0B1B   READOUT_DROPPED    R     readout datagrams dropped because no destination was set
 =======  =================  ====  =========================================================================
@@ -235,8 +239,8 @@ Address  Name                Type  Contents
 0x0C01   LINK_STATUS         R     from the RGMII in-band status: bit 0 link up, bits 2:1 speed (0 10, 1 100, 2 1000 Mb/s), bit 3 full duplex
 0x0C02   MDIO_COMMAND        W     bits 31:30 operation (1 write, 2 read), 25:21 PHY address, 20:16 register, 15:0 write data, refused while busy
 0x0C03   MDIO_STATUS         R     bit 31 busy (also while RGMII_CAL_STATUS bit 0 is set), bits 15:0 data of the last read
-0x0C04   RGMII_CAL_CONTROL   RW    bit 0 calibrate (write 1, reads 0), bits 12:8 PHY address for the loopback (default 1), bit 16 skip the calibration after an Ethernet reset (build default 0)
-0x0C05   RGMII_CAL_STATUS    R     bit 0 busy, 1 setting from a window, 2 no window (build default in use), 3 no frame came back at any tap, 4 window cut, 5 host delay write reverted, bits 15:8 frames dropped during host delay moves (saturating at 255)
+0x0C04   RGMII_CAL_CONTROL   RW    bit 0 calibrate (write 1, reads 0), bits 12:8 PHY address for the loopback (default 1), bit 16 skip the calibration after an Ethernet reset (at configuration 1 when ``RGMII_CALIBRATE`` is 0, else 0)
+0x0C05   RGMII_CAL_STATUS    R     bit 0 busy (from an Ethernet reset with bit 16 clear, or from an accepted request, until the calibration ends), 1 setting from a window, 2 no window (build default in use), 3 no frame came back at any tap, 4 window cut, 5 host delay write reverted, bits 15:8 frames dropped during host delay moves (saturating at 255)
 0x0C06   RGMII_RX_DELAY      RW    bits 6:0 tap, bit 8 pairing (build default tap 40, pairing 0), written by the calibration
 0x0C07   RGMII_RX_WINDOW     R     longest passing run of the last calibration: bits 6:0 first and 14:8 last tap, 22:16 centre, bit 24 pairing
 0x0C10   MAC_RX_GOOD         R     frames received with a good FCS and a length of 64 to 1,518 bytes
@@ -267,11 +271,15 @@ take their build defaults at configuration. After every Ethernet reset the
 image calibrates the receive delay in the PHY's loopback, unless bit 16 of
 RGMII_CAL_CONTROL is set, and a write of bit 0 requests a calibration. A
 requested calibration starts 100 us after the write is answered, so the
-response leaves first. While bit 0 of RGMII_CAL_STATUS is set, telemetry
-datagrams are dropped and counted in TLM_DROPPED, readout lines wait, and
-writes to RGMII_CAL_CONTROL, RGMII_RX_DELAY, MDIO_COMMAND and PHY_CONTROL bit
-0 are refused. The calibration ends about 9 ms after the PHY reset pin rises,
-and the host then sees the link down until autonegotiation ends. A host checks
+response leaves first. While bit 0 of RGMII_CAL_STATUS is set, writes to
+RGMII_CAL_CONTROL, RGMII_RX_DELAY, MDIO_COMMAND and PHY_CONTROL bit 0 are
+refused. Telemetry datagrams are dropped and counted in TLM_DROPPED, and
+readout lines wait, only during the loopback sweep, which holds the
+transmitter from the end of the PHY start wait (or of the 100 us wait of a
+request) until the calibration ends. Through the PHY reset pulse and the start
+wait they are sent as usual while the link is up. The calibration ends about
+9 ms after the PHY reset pin rises, and the host then sees the link down until
+autonegotiation ends. A host checks
 after configuration that bit 1 is set and bits 2 and 3 are clear, and may log
 RGMII_RX_WINDOW, because a window that shrinks over time points to the board.
 A write of RGMII_RX_DELAY moves the delay one tap every 64 ns with the

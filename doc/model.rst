@@ -84,9 +84,9 @@ makes a pending swap active. The model always finishes a frame before the
 next one starts, so a swap stops pending at that frame start. The hardware
 keeps a reconstructor swap pending until the last frame of the old set has
 left the reconstructor, which at zero vertical blanking is a few microseconds
-later, and a testbench must not write the idle set in that window. The
-slopes that ``bad_frame`` returns are not defined in the hardware and are
-never compared. The launch-late case is not modelled, because the testbench
+later, and a testbench must not write the idle set or request a swap in that
+window. The slopes that ``bad_frame`` returns are not defined in the hardware
+and are never compared. The launch-late case is not modelled, because the testbench
 asserts that it never happens.
 
 Camera loss in a frame's tail
@@ -139,7 +139,8 @@ Write to a read-only register                  error response, no flag
 Access to an unknown address                   error response, no flag
 STATUS_STICKY bit 0 written while lost         stays set
 Set swap with more than 112 enabled            normal response, refused-set flag, nothing changes
-Swap request while that swap is pending        no effect
+Set swap request while a set swap is pending   refused with STATUS_STICKY bit 5, no error response
+Reference swap request while one is pending    no effect
 REF_BUILD written during a build               refused
 Frames of a build                              the next 2 ** L good frames after the start. Bad and aborted
                                                frames are skipped. The swap request follows the last pixel
@@ -327,11 +328,10 @@ the pipeline expect, except that a status request answered during an
 execution leaves ahead of that packet's response. Word 5 of the status reply
 counts every datagram the protocol drops: a bad length or packet header, a
 control packet with an unexpected ID or on an unsynchronized target, and a
-re-send request that finds no response. A status request of 16 words or
-more is answered whatever its packet ID, a re-send request ignores words
-after its header, and the reserved bits of a packet header are not checked.
-A bad transaction header is answered with the request's header, a words field
-of 0 and code 0x1, if a response word is free.
+re-send request that finds no response. The model checks packet headers,
+status requests and re-send requests as the target does (section "Packet
+header" of "Register protocol"). A bad transaction header is answered with the request's header, a
+words field of 0 and code 0x1, if a response word is free.
 
 ``translate_case(text)`` carries out a case file of ``tests/cases/regbus``
 against the target with a ``Sensor`` as register file and returns the steps
@@ -401,7 +401,7 @@ Readout request before the SDRAM is ready  refused
 CAP_CONTROL write without a command bit    accepted, no effect
 Accepted readout request                   clears CAP_STATUS bit 2
 Abort, accepted or without effect          leaves CAP_STATUS bit 2 as it was
-CAP_FRAMES or CAP_READ_FRAME out of range  refused with the refused-write flag, CAP_STATUS unchanged
+CAP_FRAMES or CAP_READ_FRAME out of range  refused with the refused-write flag and CAP_STATUS bit 2
 Processing reset                           CAP_FRAMES 1, CAP_READ_FRAME 0, CAP_STATUS bit 2 cleared and the
                                            camera counted as present. The capture or readout, its frame
                                            count, the complete count, CAP_READ_LINES and bits 0, 1 and 3 to 6

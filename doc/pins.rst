@@ -272,17 +272,24 @@ What a reset of one domain alone does at the top level:
   keeps running. The receive IDDRX1F cells and the receive register are
   cleared, and they leave reset only on RXC edges, which a PHY held in reset
   need not deliver.
-* SDRAM. The pin registers take their reset values two ``clk_sdram`` edges
-  after the reset is asserted, because their set and clear come from the
-  domain reset through two flip-flops of that clock, so the pins change only
-  just after a clock edge. The SDRAM clock keeps running.
+* SDRAM. The controller clears CKE, sets DQM, drives NOP and releases DQ as
+  soon as the reset is asserted, so these reach the pins on the next
+  ``clk_sdram`` edge. The pin registers take their reset values one edge
+  later, two edges after the reset is asserted, because their set and clear
+  come from the domain reset through two flip-flops of that clock, so the
+  pins change only just after a clock edge. That edge sets CS_n high and BA
+  and A to 0. The SDRAM therefore sees CKE low with a NOP, which enters
+  power-down (or suspends a burst under way, with DQM high), and the
+  initialization leaves it by raising CKE and then precharging every bank.
+  The SDRAM clock keeps running.
 
 Pin states in reset
 ===================
 
 Every external interface is driven by its controller in the image. While a
 domain is in reset, and until its controller starts, its pins hold these
-states.
+states. The SDRAM pins reach them on the second ``clk_sdram`` edge after the
+reset is asserted.
 
 ================================  ==============================================  ==========================================
 Pins                              State                                           Cell

@@ -53,12 +53,12 @@ Every request and every response starts with one header word.
      - Packet type
      - 0 control, 1 status, 2 re-send request
 
-A response to a control packet repeats the request header. Packet types 3 to 15, a version other than 2 and a qualifier other than 0xF make the target drop the datagram and count it.
+A response to a control packet repeats the request header. Packet types 3 to 15, a version other than 2 and a qualifier other than 0xF make the target drop the datagram and count it. The target does not check the reserved bits of a packet header or the info code of a request transaction. A status request of 16 words or more is answered whatever its packet ID, and a re-send request ignores the words after its header.
 
 Transactions
 ------------
 
-A control packet holds one or more transactions after its header. Each starts with a transaction header.
+A control packet holds its transactions after its header. Each starts with a transaction header. A control packet of a header alone is answered by its header and, with a non-zero ID, advances the expected ID E.
 
 .. list-table::
    :header-rows: 1

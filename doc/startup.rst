@@ -790,10 +790,13 @@ staged network registers, and configuration sets the build default.
 Address  Name               Type    Contents
 =======  =================  ======  ================================================================================
 0x0C04   RGMII_CAL_CONTROL  W1, RW  W1 bit 0 calibrate, RW bits 12:8 PHY address for the loopback (default 1),
-                                    bit 16 skip the calibration after an Ethernet reset (default 0)
-0x0C05   RGMII_CAL_STATUS   R       bit 0 busy, 1 setting from a window, 2 no window (build default in use), 3 no
-                                    frame came back at any tap, 4 window cut, 5 host delay write reverted, bits
-                                    15:8 frames dropped during delay moves (saturating at 255)
+                                    bit 16 skip the calibration after an Ethernet reset (at configuration 1 when
+                                    ``RGMII_CALIBRATE`` is 0, else 0)
+0x0C05   RGMII_CAL_STATUS   R       bit 0 busy (from an Ethernet reset with bit 16 clear, or from an accepted
+                                    request, until the calibration ends), 1 setting from a window, 2 no window
+                                    (build default in use), 3 no frame came back at any tap, 4 window cut, 5 host
+                                    delay write reverted, bits 15:8 frames dropped during delay moves (saturating
+                                    at 255)
 0x0C06   RGMII_RX_DELAY     RW      bits 6:0 tap, bit 8 pairing, written by the calibration
 0x0C07   RGMII_RX_WINDOW    R       bits 6:0 first and 14:8 last passing tap, 22:16 centre, bit 24 pairing of the
                                     run

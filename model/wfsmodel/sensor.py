@@ -362,6 +362,7 @@ class Sensor:
 
     def _request_set_swap(self):
         if self.rec_pending:
+            self.sticky |= STICKY_REFUSED_SET
             return
         if bin(self.masks[self.rec_active ^ 1]).count("1") > MAX_ENABLED:
             self.sticky |= STICKY_REFUSED_SET

@@ -223,12 +223,12 @@ class Capture:
         """Register write, False for a refused write (error response and refused-write flag)."""
         if address == CAP_FRAMES:
             if not 1 <= data <= CAPTURE_DEPTH:
-                return False
+                return self._refuse()
             self.frames = data
             return True
         if address == CAP_READ_FRAME:
             if data >= CAPTURE_DEPTH:
-                return False
+                return self._refuse()
             self.read_frame = data
             return True
         if address != CAP_CONTROL:

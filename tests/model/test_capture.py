@@ -140,12 +140,13 @@ def test_readout_at_or_above_the_count_is_refused(sensor, frame):
     assert refused(sensor, READOUT)
 
 
-@pytest.mark.parametrize("address, data", [(CAP_FRAMES, 0), (CAP_FRAMES, 583), (CAP_READ_FRAME, 582)])
-def test_registers_out_of_range_are_refused_without_status_bit_2(sensor, address, data):
+@pytest.mark.parametrize("address, data", [(CAP_FRAMES, 0), (CAP_FRAMES, 583), (CAP_FRAMES, 0x1_0001),
+                                           (CAP_READ_FRAME, 582), (CAP_READ_FRAME, 0x1_0000)])
+def test_registers_out_of_range_are_refused_with_status_bit_2(sensor, address, data):
     storing(sensor)
     before = status(sensor), sensor.read(address)
     assert sensor.write(address, data) is False
-    assert (status(sensor), sensor.read(address)) == before
+    assert (status(sensor), sensor.read(address)) == (before[0] | REFUSED, before[1])
     assert sensor.read(STATUS_STICKY) & REFUSED_WRITE
 
 

@@ -139,6 +139,17 @@ def test_swap_accepted_at_112(sensor, spec):
     assert sensor.read(REC_STATUS) == 1 | 112 << 8
 
 
+def test_swap_request_while_pending_is_refused_without_error(sensor, spec):
+    write_set(sensor, 1 << SUBAPERTURE, identity_matrix())
+    assert sensor.write(REC_CONTROL, 1)
+    assert sensor.read(STATUS_STICKY) & STICKY_REFUSED_SET == 0
+
+    assert sensor.write(REC_CONTROL, 1)
+    assert sensor.read(STATUS_STICKY) & STICKY_REFUSED_SET
+    assert sensor.read(REC_STATUS) == 0b10
+    assert sensor.frame(spot_frame(spec)).set == 1
+
+
 def test_idle_writes_refused_while_pending(sensor, spec):
     write_set(sensor, 1 << SUBAPERTURE, identity_matrix())
     assert sensor.write(REC_CONTROL, 1)
