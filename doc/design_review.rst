@@ -11,7 +11,9 @@ the correlator's input control, each by a pass that had only the requirements
 and the changed plan. R40 to R42 were found by test and place-and-route runs.
 R43 to R68 come from a review of the plan for start-up measurements of the
 external interfaces, by a pass that had only the requirements and the changed
-plan and worked concrete cases through it. Every case that held is listed with
+plan and worked concrete cases through it. R69 was found by a case at the
+pins, R70 by the interface budgets at the RGMII clock's minimum period and
+R71 by place and route. Every case that held is listed with
 the fix taken in the specification and the test or run that covers it. A row whose test does not exist yet says so.
 
 Top-level scenarios are named by their files in ``tests/cases/top``. The
@@ -625,3 +627,31 @@ register-bus cases are in ``tests/cases/regbus``.
        eye-scan group for the collision, a host write at every cycle from 8
        before to 8 after the scan's end; no case of a second scan still
        outside taps 36 to 91
+   * - R69
+     - Status request 10 us after a control packet of 260 words: the receive
+       FIFO takes a datagram only when a largest one (368 words) fits beside
+       the words in use, so the request waits for the packet's response and
+       the stack drops the datagrams behind it.
+     - medium
+     - A datagram is taken when its own length fits, the occupied words and
+       its own at most 511, so a status request fits beside any packet.
+     - ``r_status_behind_long_packet`` in CI and the case
+       ``status_behind_long_packet`` in the register-bus bench, both seen to
+       fail on the old receive FIFO; ``store_full`` of the unit cases
+   * - R70
+     - RXC at the 7.2 ns minimum period and 45% duty: the PHY-delay-off
+       sample of tap 106 for a board without loopback fails setup by 0.16 ns
+       at the slow corner, and ``eth_rxc`` is timed at 8 ns.
+     - medium
+     - The build default for such a board is tap 97 (0.11 ns at the slow
+       corner, assumed figures), ``eth_rxc`` is constrained at 138.89 MHz and
+       the Gray pointers between the RGMII clocks are bounded at 7.2 ns.
+     - interface, "I/O timing"; ``make pnr-seeds`` and ``make crossing-check``
+       on the routed seeds; no bench case runs RXC at 7.2 ns
+   * - R71
+     - SDRAM read calibration selecting its lane's pass flag by the index
+       ``lane * 3 + point``: synthesis maps the index to a multiplier block
+       and ``clk_sdram`` misses 133.33 MHz on every seed.
+     - high
+     - The lane's three flags are picked by a case on the lane.
+     - ``make pnr-seeds``; the capture calibration group
