@@ -415,10 +415,16 @@ decision-on-load        the decision is acted on in the cycle the stage is loade
 read-without-setup      a read starts before its address is decoded                 next_during_execution (1)
 replay-executes         a repeat of the previous ID is executed again               retry_replayed (1)
 build-buffer-free       a frame for ID 0 does not hold the build buffer             id0_back_to_back (1)
-room-window             the room check forgets a word taken three cycles before     store_full (1)
+room-window             the room check forgets a word taken three cycles before     none, missed
 ======================  ==========================================================  ===============================
 
-All ten were caught (``make -C tb/unit/regbus plant``, 2026-12-21).
+Nine of the ten are caught (``make -C tb/unit/regbus plant`` at ``fc33341``),
+and the make target fails on the tenth. The room-window fault shows only when a
+datagram is offered in the first two cycles after the last word of the one
+before, because the room check waits for a datagram offered for two cycles.
+No case offers one that soon after the one before, and the stack's request
+buffer, which is released a cycle after a datagram's last word and must then
+receive the next frame, cannot.
 
 Timing
 ------
