@@ -735,14 +735,7 @@ Crossing table
      - ``capture_word_sync.sv``
      - held word
      - 15 ns delay
-   * - SDRAM calibration results (130 bits)
-     - SDRAM
-     - processing
-     - ``u_capture.u_results.*``
-     - ``u_capture.u_results.*``
-     - held word
-     - 16.67 ns delay
-   * - capture report word
+   * - capture report word, SDRAM calibration results (130 bits)
      - SDRAM
      - processing
      - ``capture_word_sync.sv``
