@@ -1,8 +1,9 @@
 TOP_BUILD := $(BUILD)/top
 LPF := constraints/wfs.lpf
 DEVICE := --85k --package CABGA381 --speed 8
-SEED ?= 1
-OTHER_SEEDS ?= 2 3 4
+# seed 1 missed the processing clock on a36dd1e, seed 2 met every clock
+SEED ?= 2
+OTHER_SEEDS ?= 3 4 5
 SEED_JOBS ?= 4
 NEXTPNR_THREADS ?= 1
 FLOORPLAN ?= flow/floorplan.py
