@@ -634,6 +634,16 @@ and a name that matches nothing fails the run. Coverage below 90% fails
 Results
 =======
 
+The latest full run is ``make sim-full`` at commit ``aceafff`` (the RTL of
+``a36dd1e``, 24 December 2026, three scenarios at a time beside place and
+route runs and the netlist simulation), which passed 40 of 40: latency
+11,962.076 to 11,966.908 ns over 818 frames of 22 runs, spread 4.832 ns, the
+capture FIFO at most 4 of 512 entries over 582 frames with write bursts at
+282.5 MB/s and a refresh overhead of 1.09%, readout at 110.2 MB/s and 108.3 to
+109.0 MB/s beside telemetry, and register round trips of 1.667 to 78.223 us.
+``z_capture_582`` took 2,888 s of it. ``make sim-plants`` was not run at that
+commit. The table below is of the earlier run.
+
 The figures below come from ``make sim-full`` at commit ``8f63fda`` (23
 December 2026, 42 min 32 s with the build, beside six place and route runs,
 ``make sim-plants`` and ``make sim-coverage``), which passed 33 of 33;

@@ -169,6 +169,31 @@ finished run, and no finished run had a hold violation.
 | `22b1115` | yes | 6 | 131.16 | 102.50 | **124.27** | 159.24 | 24 min |
 | `22b1115` | yes | 7 | 120.51 | 105.51 | 126.66 | 144.09 | 29 min |
 | `22b1115` | yes | 8 | 120.70 | 112.59 | **124.38** | 151.33 | 28 min |
+| `fc33341` | yes | 1 | 121.79 | 115.55 | 132.87 | **109.08** | 22 min |
+| `fc33341` | yes | 2 | **118.26** | 113.33 | 136.30 | **124.66** | 24 min |
+| `fc33341` | yes | 3 | 123.62 | 109.75 | 134.59 | **115.75** | 24 min |
+| `fc33341` | yes | 4 | **113.40** | 108.40 | 136.54 | **130.17** | 23 min |
+| `fc33341` | yes | 5 | 124.72 | 114.92 | 135.39 | **120.96** | 25 min |
+| `fc33341` | yes | 6 | 124.22 | 112.69 | 136.61 | **124.12** | 37 min |
+| `fc33341` | yes | 7 | **115.83** | 103.04 | 136.69 | **113.70** | 24 min |
+| `fc33341` | yes | 8 | 126.50 | 114.48 | 131.10 | **123.02** | 23 min |
+| `a36dd1e` | yes | 1 | **115.74** | 113.51 | 125.00 | 140.71 | 31 min |
+| `a36dd1e` | yes | 2 (committed) | 124.16 | 115.94 | 135.94 | 144.30 | 26 min |
+| `a36dd1e` | yes | 3 | **118.98** | 118.53 | 138.12 | 139.82 | 28 min |
+| `a36dd1e` | yes | 4 | 126.63 | 109.09 | 126.82 | 148.46 | 28 min |
+| `a36dd1e` | yes | 5 | 120.71 | 107.70 | 137.38 | 153.26 | 28 min |
+| `a36dd1e` | yes | 6 | 120.35 | 106.88 | 129.00 | 145.48 | 27 min |
+| `a36dd1e` | yes | 7 | 130.72 | 110.08 | 128.39 | **126.98** | 30 min |
+| `a36dd1e` | yes | 8 | 123.35 | 108.75 | **119.25** | 147.36 | 28 min |
+
+At `a36dd1e`, the release candidate, seeds 2, 4, 5 and 6 meet every clock, hold
+included, and seed 2 became the committed seed after the run, with seeds 3, 4
+and 5 as the three others; seed 1 misses the processing clock on the register
+file's refusal decode into the reference builder. `fc33341`, the first routing
+of the RTL in its Icarus-compatible forms, missed the SDRAM clock on every seed
+through a multiplier made of the SDRAM calibration's flag index, removed in
+`a36dd1e`. Both time `eth_rxc` at 138.89 MHz. `runs/pnr/release-candidate.md`
+has the paths.
 
 At `8f63fda`, whose netlist is that of the head (`04e1c07` changed only
 simulation code), **`make pnr-seeds` passes**: the committed seed 1 and seed
