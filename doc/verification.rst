@@ -885,8 +885,12 @@ With the start-up calibrations (the RTL of ``22b1115``, synthesized with
 three at a time beside the full-length RTL run: ``a_frames`` 26.8 ms in
 2,458 s, latency 11,963.748 to 11,966.470 ns; ``b_set_swap`` 17.4 ms in
 1,625 s, 11,962.821 to 11,966.599 ns; ``i_capture`` 18.8 ms in 1,737 s,
-11,963.236 to 11,966.595 ns. The planted LUT and the memory check were not
-run on that netlist.
+11,963.236 to 11,966.595 ns. On the RTL of ``a36dd1e`` they passed again
+(``a_frames`` in 2,865 s, latency 11,963.519 to 11,965.733 ns; ``b_set_swap``
+in 1,864 s, 11,962.808 to 11,965.855 ns; ``i_capture`` in 2,038 s,
+11,964.032 to 11,966.305 ns), the planted LUT made ``r_next_during_execution``
+fail the ``register`` check 24 times, and ``make memory-check`` compared
+200,000 samples with none differing.
 
 Routed netlist
 --------------
