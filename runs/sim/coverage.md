@@ -1,5 +1,29 @@
 # Line coverage of the top-level scenarios
 
+`make sim-coverage TB_JOBS=4` at `aceafff`, the RTL of `a36dd1e` (2026-12-24,
+21:28 to 22:52 UTC beside two place and route runs, the netlist simulation and
+a CI run): 39 of 40 scenarios passed, latency 11,962.076 to 11,966.898 ns over
+234 frames of 21 runs. `z_capture_582` was stopped by the runner's 3,600 s
+limit; it passed in 2,888 s without coverage in `make sim-full`. The target
+failed, at 88.1%:
+
+```
+rtl line coverage 6784/7703 = 88.1% (target 90%) from 39 runs, 186 lines partly reached
+rtl/receiver/rx_eye_scan.sv                     110/  318   34.6%
+rtl/net/eth_rgmii_calibration.sv                153/  411   37.2%
+rtl/net/eth_rx_test.sv                           27/   60   45.0%
+rtl/core/stream_slice.sv                          9/   15   60.0%
+rtl/net/eth_mac.sv                               15/   25   60.0%
+rtl/net/eth_mac_registers.sv                     82/  125   65.6%
+rtl/net/eth_rx.sv                                70/  100   70.0%
+rtl/capture/sdram_calibration.sv                291/  347   83.9%
+```
+
+The bench builds the image with `CAMERA_AUTO_SCAN` 0 and `RGMII_CALIBRATE` 0,
+so the eye scan and the RGMII calibration run only in their unit benches. The
+three files at the top of the list hold 499 of the 919 missed lines; the other
+67 files reach 6,494 of 6,914 lines (93.9%).
+
 `make sim-coverage` at `7155807` (2026-12-22, `TB_JOBS=3`, started 17:52 and
 finished 19:05 UTC beside four place and route runs and a CI run). It builds
 the top-level testbench with `verilator --coverage-line`, runs every scenario
