@@ -993,6 +993,8 @@ the same, and the coefficient write    seed 1: 20 of 20 (17 min, two scenarios a
 strobes start low                      Seeds 2 and 3: 20 of 20 each (37 min, one at a time)
 ``849664c``, the image with the        seeds 1, 2 and 3: 20 of 20 each, the plant caught, and the
 start-up calibrations                  target passed (24 December 2026)
+``aceafff``, the RTL of ``a36dd1e``    seeds 1, 2 and 3: 21 of 21 each, the plant caught, and the
+                                       target passed (24 December 2026)
 =====================================  =============================================================
 
 The faults found, with their causes:

@@ -94,7 +94,7 @@ checkout, which has not been made (known issue 17).
 | Line coverage of `rtl/` | 90% | **not met**: 88.1%, 6,784 of 7,703 lines, from 39 of 40 scenarios (`z_capture_582` reached the 3,600 s limit under coverage beside other runs); the eye scan (34.6%), the RGMII calibration (37.2%) and its test-frame checker (45.0%), which the bench's build parameters turn off, hold 499 of the 919 missed lines, and the other 67 files reach 93.9% (known issue 18) | `make sim-coverage` (`runs/sim/coverage.md`) | `aceafff` |
 | Netlist smoke test | the synthesized netlist passes | 3 of 3 (`a_frames`, `b_set_swap`, `i_capture`) on a netlist synthesized with the bench's three parameters, latency 11,962.808 to 11,966.305 ns, 31 to 48 min a scenario; with one LUT4 table of the register bus response inverted, `r_next_during_execution` failed the `register` check 24 times, so the plant is caught; memory check 200,000 samples, none differ | `make sim-gates`, `sim-gates-plant`, `memory-check` | `a36dd1e` |
 | Four-state run after reset | no unknown control output | 98,000 pin changes over 100 us after reset, none unknown; a planted unreset pin caught | `make sim-fourstate` | `a36dd1e` |
-| Random start | no difference from the normal run | seeds 1, 2 and 3 each passed 20 of 20 CI scenarios, the plant caught; not run on the RTL of `a36dd1e` | `make sim-xstart` | `849664c` |
+| Random start | no difference from the normal run | seeds 1, 2 and 3 each passed 21 of 21 CI scenarios, the plant caught | `make sim-xstart` | `aceafff` (RTL of `a36dd1e`) |
 | Host package | the register protocol's host rules, table loading, telemetry, capture files | 259 of 259 tests | `make test-host` | `194d6c2` |
 | Register round trip at the pins | none set | 1.667 us the shortest round trip of any scenario, 78.223 us the longest setup packet | `make sim-full`, every scenario | `aceafff` |
 | Planted faults | every one caught | 6 of 6 in CI and each calibration group's plants in its bench; the register bus's own list catches 9 of 10 (known issue 16) | CI, `make -C tb/unit/regbus plant` | `fc33341` for the register bus |
@@ -142,7 +142,7 @@ The full-device runs of the release candidate are recorded in `runs/pnr/release-
    are covered in part only. No bench runs RXC at 7.2 ns (review R70); the
    RGMII calibration bench runs it at 8 ns.
 2. **Timing margin across seeds.** Of the eight seeds of `a36dd1e`, seeds 2, 4, 5 and 6 meet every clock, which meets the requirements' bar with seed 2 as the committed seed. Seed 2 was chosen after the run, because seed 1, committed until then, misses the processing clock (115.74 MHz); seed 3 misses it too (118.98), seed 7 the SDRAM clock (126.98) and seed 8 the RGMII transmit clock (119.25). Seeds 1 and 3 are limited by the same path, from the register file's scan flag through its refusal decode into the reference builder's `accumulate_begin` (6 LUTs, 8.64 and 8.41 ns), which no change has shortened yet. Seed 2's processing margin is 3.4%. The first routing of this RTL (`fc33341`) missed the SDRAM clock on every seed through a multiplier that synthesis made of a flag index, mended in `a36dd1e` (`runs/pnr/release-candidate.md`).
-3. **Random start.** `make sim-xstart` passed at `849664c` (seeds 1 to 3, 20 of 20 each) and was not run on the RTL of `a36dd1e`, whose receive FIFO and SDRAM calibration changed since. Only the CI scenario set runs under random start. Verilator draws the planted bit from the seed and the signal's name, so a renamed reset copy would make the plant report MISSED and fail the target.
+3. **Random start.** `make sim-xstart` passes at `aceafff` (seeds 1 to 3, 21 of 21 each), but only the CI scenario set runs under random start. Verilator draws the planted bit from the seed and the signal's name, so a renamed reset copy would make the plant report MISSED and fail the target.
 4. **DP16KD behaviour is assumed.** The memory usage guide could not be read,
    so the DP16KD model (used by the RTL simulation for the capture store's
    number table and the reconstructor's 48 blocks, which read through the
